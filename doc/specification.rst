@@ -2,9 +2,9 @@
 .. specification.rst: Emporia-WVD block specification
 .. ===========================================================================
 
-==============================
+===============================
 Emporia-WVD block specification
-==============================
+===============================
 
 .. sectnum::
 
@@ -59,14 +59,14 @@ the rows ``R`` of each picture, which is the register field ``ROWS``.
 
 Table 1. Formats
 
-============================  =============================  ============
-format                        channels                       ``R`` (1080)
-============================  =============================  ============
-4:2:2 progressive pair        luma, CbCr interleaved (NV16)  1080
-4:2:2 interlaced frame        luma, CbCr, of each field      540
-Bayer progressive pair        even mosaic rows, odd rows     540
-Bayer interlaced frame        even rows, odd rows of a field 270
-============================  =============================  ============
+============================  ===============================  ============
+format                        channels                         ``R`` (1080)
+============================  ===============================  ============
+4:2:2 progressive pair        luma, CbCr interleaved (NV16)    1080
+4:2:2 interlaced frame        luma, CbCr, of each field        540
+Bayer progressive pair        even mosaic rows, odd rows       540
+Bayer interlaced frame        even rows, odd rows of a field   270
+============================  ===============================  ============
 
 The temporal Haar step pairs frame 0 with frame 1 of a progressive pair, and
 the top field (field 0) with the bottom field (field 1) of an interlaced
@@ -243,14 +243,14 @@ sequence ``d[0..M-1]`` into ``2M`` values. ``s[-1]`` is the history value
 where the step has one (section 4.4), and ``>>`` is an arithmetic shift
 (a floor division by a power of two). The prediction is:
 
-=====================  ==========================  ==========================
-position               with history                without history
-=====================  ==========================  ==========================
-``M`` = 1              ``(-s[-1] + s[0] + 2) >> 2``  0
-``n`` = 0, ``M`` > 1   ``(-s[-1] + s[1] + 2) >> 2``  ``(-s[0] + s[1] + 2) >> 2``
-0 < ``n`` < ``M`` - 1  ``(-s[n-1] + s[n+1] + 2) >> 2``  as with history
-``n`` = ``M`` - 1      ``(-s[n-1] + s[n] + 2) >> 2``  as with history
-=====================  ==========================  ==========================
+=====================  ================================  ==============================
+position               with history                      without history
+=====================  ================================  ==============================
+``M`` = 1              ``(-s[-1] + s[0] + 2) >> 2``      0
+``n`` = 0, ``M`` > 1   ``(-s[-1] + s[1] + 2) >> 2``      ``(-s[0] + s[1] + 2) >> 2``
+0 < ``n`` < ``M`` - 1  ``(-s[n-1] + s[n+1] + 2) >> 2``   as with history
+``n`` = ``M`` - 1      ``(-s[n-1] + s[n] + 2) >> 2``     as with history
+=====================  ================================  ==============================
 
 The outputs are computed without limits and then saturated:
 
@@ -594,6 +594,125 @@ at least 8, divided by ``2m``. The limit is 1,018.
 A TH section sends 968 beats in about 960 core cycles. The output port then
 runs at about 82% of ``clk_mem`` for 11.9 us and idles through the next TL
 section.
+
+Clock tree and skew schedule
+============================
+
+Schedule
+--------
+
+The ``clk_core`` tree has two groups of sinks with planned arrivals. Offsets
+are relative to the mean arrival at the core flops, and Table 8 gives the
+plan at each corner.
+
+Table 8. Skew schedule of ``clk_core``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 20 36
+
+   * - group
+     - members
+     - offset ss / tt / ff
+     - reason
+   * - core
+     - every ``clk_core`` register but the read capture registers
+     - 0
+     - reference
+   * - SRAM
+     - ``clk0`` and ``clk1`` of the eight macros, and the ``dout1`` capture
+       registers of each wrapper
+     - -1.00 / -0.57 / -0.39 ns
+     - the stage after each read capture (dequantizer, line-buffer and
+       output-buffer data) gains 1 ns at ss
+
+The read capture registers share their macro's arrival because ``dout1`` is
+valid only from the falling-edge access until shortly after the next rising
+edge of ``clk1``; the Liberty view has only the falling-edge arc, so static
+timing would not see a capture register clocked 1 ns after its macro. The
+macro model drives ``dout1`` unknown 1 ns after the rising edge, which is
+taken as the minimum output hold of the macro. The capture register's clock
+must therefore arrive no later than 1 ns minus its own hold time after the
+macro's ``clk1``, at every corner. The offsets at tt and ff follow the scaling
+of clock-buffer delay (55 to 58% and 37 to 41% of ss), so the offset is built
+from clock buffers only and never from delay cells.
+
+Targets
+-------
+
+The routed tree meets the following, measured by the project's clock script
+at each corner:
+
+- insertion delay of ``clk_core`` of 3.5 ns or less, offsets included;
+- skew of 0.6 ns or less within each group;
+- each group's offset within 0.15 ns of Table 8, and no offset beyond 1.5 ns;
+- from each macro's ``clk1`` to its capture registers, at most 0.5 ns;
+- hold buffers under 8% of the standard-cell area.
+
+``clk_mem`` and ``pclk`` have plain balanced trees.
+
+SRAM timing views
+-----------------
+
+The macro has only a typical view, which sign-off derates by 10%. Logic
+between tt and ss slows by about 1.75 times, so the project's own timing
+script also times every macro arc at ss with its delays, setup and hold
+scaled by 1.8 (1/0.55), and at ff by 0.7, and reports those results as
+estimates.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core area is (standard cells + taps + macros) / 0.46. The outline is an
+L with a 1.4:1 bounding box whose upper-right notch, 35% of the width by 45%
+of the height, holds the display DAC and its reference. The L keeps
+1 - 0.35 x 0.45 = 84.25% of its box. Table 9 gives the planned figures, which
+the first synthesis area replaces and which are fixed at RTL freeze.
+
+Table 9. Planned outline
+
+==============================  ==================
+item                            value
+==============================  ==================
+standard cells (estimate)       455,000 um2
+taps (estimate)                 60,000 um2
+macros                          8 x 284,538 um2
+core area at 46%                6.07 mm2
+bounding box                    3,176 x 2,269 um
+notch                           1,112 x 1,021 um
+lower band height               1,248 um
+north arm width                 2,064 um
+==============================  ==================
+
+No cell, pin or signal wire lies on the notch edges or within 20 um of them.
+
+Macros and pins
+---------------
+
+All eight macros sit in the lower band in two rows of four, 60 um apart.
+The south row (OB0, OB1, LB0, LB1 from the west) stands about 40 um above
+the south edge in orientation R0, so that its read port (``dout1`` on the
+macro's top edge) faces north. The north row (BB0 to BB3 from the west) is
+mirrored (MX), so that its read port faces south, and ends at least 50 um
+below the notch keep-out. The read edges face a central channel of about
+280 um, which holds the dequantizer, both transform passes, the Haar step and
+the packer. Write data, write addresses and the read addresses that the LEF
+puts on the macro's side edges are reached through the 60 um gaps. The north
+arm holds the front end and the decoders above the band buffers they write.
+
+Pins follow the data flow: ``s_axis_*`` on the west edge of the north arm,
+``m_axis_*`` on the west edge at the channel's height, ``clk_mem`` and
+``rst_mem_n`` between them, ``apb_*``, ``irq``, ``presetn``, ``pclk`` and the
+scan ports on the south edge west of the south row, and ``clk_core`` and
+``rst_core_n`` on the south edge through the middle gap of the south row.
+
+Signals route on met1 to met4. The grid has met1 rails, met4 vertical and
+met5 horizontal straps that tie to the chip grid, and met5 straps over the
+macros joined to their met4 supply pins. Static IR drop is at most 3% per
+rail, with each macro held to 3 mW.
 
 Test
 ====
