@@ -94,14 +94,17 @@ A start code is the byte-aligned prefix 0x00 0x00 0x01 followed by a type
 byte, as in the slice layer of MPEG-2 (ISO/IEC 13818-2, section 6.2.4,
 slice start code). Any number of 0x00 stuffing bytes may precede a start
 code. The front end searches every byte position of the stream for the
-prefix, inside sections too. Only type 0x01 opens a section. A start code of
+prefix, inside sections too. The prefix is the two 0x00 bytes just before
+the 0x01, so earlier zero bytes still belong to the words before it. Only
+type 0x01 opens a section. A start code of
 any other type is skipped together with the bytes that follow it, up to the
 next prefix.
 
 Section layout
 --------------
 
-A section is the start-code word, five header words, then 22 units. Every
+A section is the start-code word, six header words (words 1 to 6), then 22
+units. Every
 header word and every length word has bit 23 and bit 7 set (the marker bits).
 
 Table 2. Section header
@@ -441,9 +444,10 @@ Band decoders
 
 The front end hands units out in stream order, each to the lowest-numbered
 idle decoder with space in its unit buffer. A decoder's unit buffer holds
-sixteen 32-bit payload words (512 bits, the largest unit at 5:1), so the
-front end can move on to the next unit while a decoder still works on its
-own. Decoders write one word of two coefficients per cycle at most. Two
+sixteen 32-bit payload words (512 bits), which holds a level-1 unit at 5:1,
+so the front end can move on to the next unit while a decoder still works on
+its own. A longer unit streams through the buffer, and the front end waits
+for space. Decoders write one word of two coefficients per cycle at most. Two
 decoders that want the same band-buffer macro in one cycle are served in a
 rotating order; the other waits with its word held. The order of the writes
 of different units is free, because no two units share a word.
@@ -456,8 +460,9 @@ Expected section
 
 The front end keeps the expected next section (channel, tile, strip,
 temporal band). At the start of a pair it expects channel 0, tile 0, strip 0,
-TL, and drops every other section without reporting it (after a reset or an
-abort the stream is usually in mid-pair). Each accepted section advances the
+TL, and drops every other section without reporting it, including sections
+with damaged headers (after a reset or an abort the stream is usually in
+mid-pair). Each accepted section advances the
 expectation in the order of section 3.7. The pair ends after its last
 section (channel 1, tile ``T`` - 1, strip ``S`` - 1, TH) has left the output
 packer; ``PAIR_DONE`` is then set, and a new pair starts if ``ENABLE`` is
@@ -467,12 +472,14 @@ Header errors
 -------------
 
 A section whose header has a marker or zero-field error, or whose channel,
-tile, strip or band is not the expected one, sets ``HEADER_ERROR``. The front
-end then drops sections until a TL section at strip 0 (the erroneous section
-itself if it is one) whose tile comes after the last accepted tile in pair
-order. That section is accepted and the expectation continues from it. If
+tile, strip or band is not the expected one, sets ``HEADER_ERROR`` once. The
+front end then drops sections silently until a TL section at strip 0 with a
+good header and a tile below ``TILES`` (the erroneous section itself if it is
+one) whose channel and tile come after those of the last accepted section in
+pair order. That section is accepted and the expectation continues from it. If
 the section found is channel 0, tile 0, strip 0, TL, the current pair ends
-with ``PAIR_DONE`` and the section opens the next pair. Because
+with ``PAIR_DONE`` and the section opens the next pair, even when it repeats
+the first section of the current pair. Because
 every TH section is accepted only directly after its own TL section, the
 output of a dropped strip is missing and every strip that is sent is correct.
 A TL section that is followed by a dropped TH section produces no output.
@@ -486,8 +493,14 @@ transfer keeps the payload words delivered so far, units not yet started are
 decoded with no bits (all zero), and ``DECODE_ERROR`` is set. A length word
 with a marker error or a nonzero zero field, or a cut in the header, is also
 a decode error: a cut or damaged header drops the section, and a damaged
-length word ends the section as a cut does. Parsing then goes on at the next
-start code.
+length word ends the section as a cut does. A cut header is a decode error
+only while a section is expected, and header fields are checked once all six
+header words have arrived. Parsing then goes on at the next start code. A
+stream that stops inside a section leaves the front end waiting for more
+bytes.
+
+Each section with one or more decode errors counts once in ``ERROR_COUNT``,
+as does each header error.
 
 Clocks, crossings and resets
 ============================
@@ -590,6 +603,37 @@ header parsing, descriptors and pipeline gaps. The testbench's workload
 prints ``FIGURE section_cycles N``: the cycles from the first output beat of
 TH section ``k`` to the first output beat of TH section ``k + m``, with ``m``
 at least 8, divided by ``2m``. The limit is 1,018.
+
+Band decoders
+-------------
+
+The decoders must fill a side within the 960 cycles of the level-1 pass.
+Every code of the codebook gives at least one coefficient, so a section never
+needs more than 1.0 code per coefficient. The cycle-stepped dispatch model
+(``python3 -m model.wvd.dispatch``) steps the front end at one word per
+cycle, the decoders at one code and at most one word per cycle, and the two
+write ports with rotating priority. Table 10 gives its fill cycles per
+section, from the start-code word to the last band-buffer write, as mean and
+maximum over the sections of each content.
+
+Table 10. Fill cycles per section
+
+=========================  ===========  ========  =========  =========  =========
+content                    codes/coef   ``N`` 3   ``N`` 4    ``N`` 5    ``N`` 6
+=========================  ===========  ========  =========  =========  =========
+mixed, 5:1                 0.344        592/599   525/530    523/534    509/514
+gradient, 5:1              0.397        607/615   537/545    540/549    514/526
+edges, 5:1                 0.267        583/593   520/528    514/520    510/519
+all values +-1, 5:1 rate   1.000        691/691   547/547    550/550    506/506
+mixed, 2:1                 0.921        750/772   637/686    599/651    587/639
+mixed, 1.25:1              0.993        988/1048  963/1028   963/1028   963/1028
+=========================  ===========  ========  =========  =========  =========
+
+At 5:1 four decoders fill every side within 547 cycles at any code density
+the codebook allows, so the codebook sets no limit in codes per coefficient
+at 5:1. The floor of 480 cycles is the two write ports (960 words). Four
+decoders first miss 960 cycles near 2,230 bytes per section (1.29:1), where
+the front end's one word per cycle and the unit buffers limit.
 
 A TH section sends 968 beats in about 960 core cycles. The output port then
 runs at about 82% of ``clk_mem`` for 11.9 us and idles through the next TL
