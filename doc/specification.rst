@@ -463,9 +463,9 @@ temporal band). At the start of a pair it expects channel 0, tile 0, strip 0,
 TL, and drops every other section without reporting it, including sections
 with damaged headers (after a reset or an abort the stream is usually in
 mid-pair). Each accepted section advances the
-expectation in the order of section 3.7. The pair ends after its last
-section (channel 1, tile ``T`` - 1, strip ``S`` - 1, TH) has left the output
-packer; ``PAIR_DONE`` is then set, and a new pair starts if ``ENABLE`` is
+expectation in the order of section 3.7. The pair ends when the level-1 pass
+of its last section (channel 1, tile ``T`` - 1, strip ``S`` - 1, TH) has
+handed its last beat to the output packer; ``PAIR_DONE`` is then set, and a new pair starts if ``ENABLE`` is
 still set.
 
 Header errors
@@ -497,7 +497,10 @@ length word ends the section as a cut does. A cut header is a decode error
 only while a section is expected, and header fields are checked once all six
 header words have arrived. Parsing then goes on at the next start code. A
 stream that stops inside a section leaves the front end waiting for more
-bytes.
+bytes. The front end also holds a word whose last bytes are 0x00 until it
+knows that no prefix starts there, so a stream should close with a start
+code of another type (the sequence end code 0x000001B7 of MPEG-2), which
+releases the last section.
 
 Each section with one or more decode errors counts once in ``ERROR_COUNT``,
 as does each header error.

@@ -129,6 +129,9 @@ def _copy(section):
     return copy
 
 
+SEQUENCE_END = bytes([0x00, 0x00, 0x01, 0xB7])
+
+
 def serialize(items, rng, stuffing):
     data = bytearray()
     for item in items:
@@ -189,6 +192,10 @@ def build(case):
         entries = [entry for entry in case.damage if entry.get("pair", 0) == pair]
         items = apply_damage(sections, entries, rng)
         packets.append(serialize(items, rng, case.stuffing))
+
+    # The front end holds a word that may open a start-code prefix, so the
+    # stream closes with a sequence end code to release the last section
+    packets[-1] += SEQUENCE_END
 
     beats = to_input_beats(packets, rng, case.partial_tkeep)
     result = decode_stream(beats_to_bytes(beats), config)
