@@ -54,7 +54,7 @@ apb_pwdata          in    32     pclk      write data
 apb_pstrb           in    4      pclk      write byte strobes
 apb_pprot           in    3      pclk      protection, ignored
 apb_prdata          out   32     pclk      read data
-apb_pready          out   1      pclk      always 1
+apb_pready          out   1      pclk      low only while in reset
 apb_pslverr         out   1      pclk      error response
 irq                 out   1      pclk      interrupt, level, active high
 scan_en             in    1      -         scan shift enable
@@ -104,7 +104,9 @@ Registers are 32 bits wide at word addresses. Table 2 gives the map. An
 access to an address not in the table, or a write to a read-only register,
 gives ``apb_pslverr`` = 1 and changes nothing; a read then returns 0.
 ``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. Every
-transfer completes with no wait state.
+transfer completes with no wait state, except while the register file leaves
+reset: ``apb_pready`` is low during ``presetn`` and for two ``pclk`` cycles
+after it rises, so an access started then waits and completes normally.
 
 Table 2. Register map
 
@@ -191,6 +193,7 @@ output backpressure at a side swap              the swap waits for the last
 ==============================================  ===============================
 
 After any reset ends, the first transfer on each port is accepted normally:
-an APB access in the first ``pclk`` cycle after ``presetn`` rises completes,
+an APB access in the first ``pclk`` cycle after ``presetn`` rises completes
+after the wait states above,
 and input beats are accepted from the first ``clk_mem`` cycle in which
 ``s_axis_tready`` is high.

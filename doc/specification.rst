@@ -579,7 +579,7 @@ reset           effect
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` is low while the input slice or the core is in reset,
 ``m_axis_tvalid`` is low while ``rst_mem_n`` resets the output slice, and
-``apb_pready`` is 1 but no register changes during ``presetn``.
+``apb_pready`` is low while the register file is in reset.
 
 FIFO flush
 ----------

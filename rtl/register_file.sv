@@ -322,23 +322,25 @@ module register_file (
 
     // ==== Response ===========================================================
 
-    // Read data and the response are decided in the setup phase. These flops
-    // have no reset, so that an access that starts in the first cycle after
-    // presetn rises still completes while the reset synchronizer releases.
-    // Their inputs are zero outside a setup phase.
+    // Read data and the response are decided in the setup phase and held
+    // through wait states. apb_pready follows the released reset, so an
+    // access that starts in the first cycle after presetn rises waits instead
+    // of writing into a register still in reset.
     logic [31:0] read_data_q;
     logic        slverr_q;
     logic        write_accepted_q;
 
     always_ff @(posedge pclk) begin
-        read_data_q      <= (setup_phase & ~apb_pwrite) ? read_value : '0;
-        slverr_q         <= setup_phase & transfer_refused;
-        write_accepted_q <= setup_phase & apb_pwrite & ~write_refused;
+        if (setup_phase) begin
+            read_data_q      <= apb_pwrite ? '0 : read_value;
+            slverr_q         <= transfer_refused;
+            write_accepted_q <= apb_pwrite & ~write_refused;
+        end
     end
 
-    assign apb_prdata  = read_data_q;
-    assign apb_pslverr = slverr_q;
-    assign apb_pready  = 1'b1;
+    assign apb_prdata  = access_phase ? read_data_q : '0;
+    assign apb_pslverr = access_phase & presetn_synced & slverr_q;
+    assign apb_pready  = presetn_synced;
 
     // ==== Register writes ====================================================
 
@@ -348,7 +350,7 @@ module register_file (
     logic [3:0] irq_status_next;
     logic [3:0] irq_enable_next;
 
-    assign write_strobe = access_phase & write_accepted_q;
+    assign write_strobe = access_phase & presetn_synced & write_accepted_q;
 
     always_comb begin
         irq_status_clear = '0;
