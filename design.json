@@ -66,10 +66,21 @@
         "data": [
             "tests/cases"
         ],
-        "seconds": 40,
+        "timescale": "1ns/1ps",
         "plusargs": [
-            "+test=workload"
-        ]
+            "+test=workload",
+            "+test=formats +seed=1",
+            "+test=backpressure +seed=1",
+            "+test=backpressure +seed=2",
+            "+test=throttle +seed=3",
+            "+test=sections +seed=4",
+            "+test=damage +seed=5",
+            "+test=reset_core",
+            "+test=reset_mem",
+            "+test=reset_apb",
+            "+test=registers"
+        ],
+        "seconds": 20
     },
     "spec": "doc/specification.rst",
     "model": "model/wvd/decoder.py",
