@@ -77,6 +77,7 @@
             "+test=damage +seed=5",
             "+test=reset_core",
             "+test=reset_mem",
+            "+test=reset_phases +seed=6",
             "+test=reset_apb",
             "+test=registers"
         ],

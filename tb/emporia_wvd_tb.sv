@@ -278,7 +278,8 @@ module emporia_wvd_tb;
 
   bit     output_waiting     = 1'b0;
   logic [66:0] output_held   = '0;
-  int     core_reset_edges   = 0;
+  int     core_reset_age     = 1000;
+  int     memory_reset_age   = 1000;
 
   function automatic logic [66:0] output_beat();
     return {m_axis_tlast, m_axis_tdest, m_axis_tuser, m_axis_tdata};
@@ -382,10 +383,20 @@ module emporia_wvd_tb;
       if (s_axis_tready)
         fail("s_axis_tready is high while rst_mem_n is asserted");
     end
-    if (powered_up && !rst_core_n && core_reset_edges >= 2 && s_axis_tready)
-      fail($sformatf("s_axis_tready is high %0d clk_mem edges into rst_core_n",
-                     core_reset_edges + 1));
-    if (output_waiting && rst_mem_n) begin
+
+    // s_axis_tready is low from the third edge after rst_core_n falls, for at
+    // least eight edges even after a short pulse, since the crossing stretches it
+    if (core_reset_age < 1000)
+      core_reset_age++;
+    if (powered_up && core_reset_age >= 3 && (core_reset_age <= 10 || !rst_core_n) &&
+        s_axis_tready)
+      fail($sformatf("s_axis_tready is high %0d clk_mem edges after rst_core_n fell",
+                     core_reset_age));
+
+    // A beat on the port is held until taken, unless rst_mem_n cleared it
+    if (memory_reset_age < 1000)
+      memory_reset_age++;
+    if (output_waiting && rst_mem_n && memory_reset_age > 1) begin
       if (!m_axis_tvalid)
         fail($sformatf("m_axis_tvalid fell before beat %0d was taken", received));
       else if (output_beat() !== output_held)
@@ -394,7 +405,6 @@ module emporia_wvd_tb;
     end
     output_waiting   = m_axis_tvalid && !m_axis_tready && rst_mem_n;
     output_held      = output_beat();
-    core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
 
     // Ready for the next cycle
     if (sink_pause_left > 0)
@@ -402,6 +412,13 @@ module emporia_wvd_tb;
     m_axis_tready <= !sink_stall && sink_pause_left == 0 &&
                      (sink_ready_percent >= 100 || random_below(100) < sink_ready_percent);
   end
+
+  // A pulse can fall and rise between two clk_mem edges
+  always @(negedge rst_core_n)
+    core_reset_age = 0;
+
+  always @(negedge rst_mem_n)
+    memory_reset_age = 0;
 
   task automatic scoreboard_start(int repeats);
     @(negedge clk_mem);
@@ -821,6 +838,98 @@ module emporia_wvd_tb;
     apb_check(STATUS, 32'h0, "STATUS after a reset with no pair in progress");
   endtask
 
+  // rst_core_n or rst_mem_n at a random point of a running pair, while the
+  // decoders fill and the output flows. The pulse is shorter than a clock
+  // cycle, a few cycles or long, and falls at a random phase of the clocks.
+  // Every reset aborts the pair, and the restarted stream decodes exactly.
+  task automatic test_reset_phases();
+    localparam int ROUNDS = 6;
+
+    bit          memory_reset;
+    string       reset_name;
+    int          delay_ns;
+    real         length_ns;
+    real         phase_ns;
+    int          reset_beat;
+    int          leftover;
+    logic [31:0] pairs_before;
+    logic [31:0] data;
+
+    load_case("yuv_single_strip");
+    irq_mask = ABORT;
+    configure_case();
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      // Quarter-nanosecond phases keep every reset edge off the clock edges
+      memory_reset = round[0];
+      reset_name   = memory_reset ? "rst_mem_n" : "rst_core_n";
+      delay_ns     = 300 + random_below(40000);
+      phase_ns     = 0.25 + 0.5 * random_below(20);
+      case (random_below(3))
+        0:       length_ns = 0.5 * (2 + random_below(14));
+        1:       length_ns = 0.5 * (20 + random_below(100));
+        default: length_ns = 0.5 * (200 + random_below(1000));
+      endcase
+
+      // Pair under way
+      apb_write(IRQ_STATUS, 32'hF);
+      apb_read(PAIR_COUNT, pairs_before);
+      scoreboard_start(1);
+      source_start(1);
+      apb_write(CONTROL, 32'h1);
+      #(delay_ns);
+      @(negedge clk_mem);
+      #(phase_ns);
+      reset_beat = received;
+      if (memory_reset)
+        rst_mem_n = 1'b0;
+      else
+        rst_core_n = 1'b0;
+      $display("round %0d: %s at output beat %0d, %0d ns into the pair, %0.1f ns long", round,
+               reset_name, reset_beat, delay_ns, length_ns);
+      fork
+        begin
+          #(length_ns);
+          rst_mem_n  = 1'b1;
+          rst_core_n = 1'b1;
+        end
+      join_none
+
+      // Stream offered again from its first beat once s_axis_tready is low
+      repeat (3) @(negedge clk_mem);
+      source_next     = 0;
+      source_accepted = 0;
+      source_active   = 1'b1;
+      wait (rst_mem_n && rst_core_n);
+      #4000;
+      check_irq(1'b1, "irq from ABORT");
+
+      // Beats of the aborted pair
+      leftover = received - reset_beat;
+      if (reset_beat >= expected_length)
+        fail($sformatf("round %0d: the pair had ended before the reset", round));
+      if (memory_reset && leftover != 0)
+        fail($sformatf("round %0d: %0d beats of the aborted pair left after rst_mem_n", round,
+                       leftover));
+      if (!memory_reset && leftover > 4)
+        fail($sformatf("round %0d: %0d beats of the aborted pair left after rst_core_n, %s",
+                       round, leftover, "at most 4 expected"));
+      check_counter(PAIR_COUNT, pairs_before, 0, "PAIR_COUNT after an aborted pair");
+
+      // Next pair decodes exactly
+      read_counters();
+      scoreboard_start(1);
+      apb_read(STATUS, data);
+      if (data[0] !== 1'b1)
+        fail("BUSY is low after the reset although ENABLE is set");
+      wait_output(1, 400);
+      apb_write(CONTROL, 32'h0);
+      wait_pairs_done(1, 400);
+      check_case_end(1, ABORT);
+      source_active = 1'b0;
+    end
+  endtask
+
   // presetn alone during a stalled TH section. The pair finishes on its copied
   // configuration while the registers return to their reset values.
   task automatic test_apb_reset();
@@ -1100,6 +1209,11 @@ module emporia_wvd_tb;
         test_stream_reset(1'b0);
       "reset_mem":
         test_stream_reset(1'b1);
+      "reset_phases": begin
+        source_gap_percent = 10;
+        sink_ready_percent = 80;
+        test_reset_phases();
+      end
       "reset_apb":
         test_apb_reset();
       "registers":
