@@ -17,7 +17,10 @@ proc first_cell {} {
 
 switch $::env(FAULT) {
     rotated_macro {
-        [$block findInst u_bb0.u_sram] setOrient R0
+        set macro [$block findInst u_bb0.u_sram]
+        $macro setPlacementStatus PLACED
+        $macro setOrient R0
+        $macro setPlacementStatus FIRM
     }
     cell_in_notch {
         [first_cell] setLocation [expr {[$die xMax] - 200 * $dbu}] [expr {[$die yMax] - 200 * $dbu}]

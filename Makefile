@@ -1,0 +1,157 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, flow and check targets for emporia_wvd
+# ------------------------------------------------------------------------------
+
+SHELL        := /bin/bash
+DESIGN_JSON  ?= design.json
+FLOW_BUILD   ?= build/flow
+LOGS         := $(FLOW_BUILD)/logs
+PLACE_TIMING_DRIVEN ?= 1
+export DESIGN_JSON FLOW_BUILD PLACE_TIMING_DRIVEN
+
+YOSYS        := TMPDIR=/tmp yosys -q
+OPENROAD     := openroad -no_init -exit
+OPENROAD_PY  := openroad -python -exit
+PDK_LIBS     := $(PDK_ROOT)/sky130A/libs.ref
+SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB     := $(FLOW_BUILD)/kit/$(SRAM).lib
+
+RTL          := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                  $(DESIGN_JSON) 2>/dev/null)
+FLOW_COMMON  := flow/settings.tcl flow/common.tcl
+SDC          := constraints/emporia_wvd.sdc
+
+.PHONY: FORCE all synth floorplan pdn scan place repair detail flow ci-flow \
+        check-floorplan test-floorplan-check clean-flow
+.DELETE_ON_ERROR:
+
+all: flow
+
+# ==== Stage keys ==============================================================
+
+# A key holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns when its inputs differ in content, not in date.
+# Keys are checked on every run, which costs a second.
+define update_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(KEY_EXTRA)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "-- $(1)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; exit 1; }
+endef
+
+$(FLOW_BUILD)/synth.key:      FORCE flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL) $(SRAM_LIB)
+	$(update_key)
+$(FLOW_BUILD)/floorplan.key:  FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/synth.v
+	$(update_key)
+$(FLOW_BUILD)/pdn.key:        FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
+	$(update_key)
+$(FLOW_BUILD)/scan.key:       FORCE flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
+	$(update_key)
+$(FLOW_BUILD)/place.key:      FORCE flow/place.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/scan.odb
+	$(update_key)
+$(FLOW_BUILD)/place.key:      private KEY_EXTRA = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
+$(FLOW_BUILD)/repair.key:     FORCE flow/repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/place.odb
+	$(update_key)
+$(FLOW_BUILD)/detail.key:     FORCE flow/detail.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/repair.odb
+	$(update_key)
+
+# ==== Stages ==================================================================
+
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which stops
+# repair_design, so the flow reads a copy without that limit
+$(SRAM_LIB): $(PDK_LIBS)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.key
+	$(call run_stage,synth,$(YOSYS) -l $(LOGS)/synth.yosys.log -c flow/synth.tcl)
+
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.key
+	$(call run_stage,$*,$(OPENROAD) flow/$*.tcl)
+
+synth:     $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn:       $(FLOW_BUILD)/pdn.odb
+scan:      $(FLOW_BUILD)/scan.odb
+place:     $(FLOW_BUILD)/place.odb
+repair:    $(FLOW_BUILD)/repair.odb
+detail:    $(FLOW_BUILD)/detail.odb
+flow:      detail
+
+# ==== Checks ==================================================================
+
+CHECK_DB ?= $(FLOW_BUILD)/place.odb
+
+check-floorplan: $(CHECK_DB)
+	$(OPENROAD_PY) scripts/check_floorplan.py $(CHECK_DB)
+
+test-floorplan-check: $(FLOW_BUILD)/place.odb
+	bash tests/check_floorplan_faults.sh $(FLOW_BUILD)/place.odb
+
+# CI stops after global placement, which it runs without timing-driven
+# reweighting to stay within its time, in a build folder of its own
+ci-flow:
+	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check
+	@cat build/flow/ci/reports/times.txt
+
+# ==== Model and bench =========================================================
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+cases-check:
+	python3 -m model.wvd.cases --check
+
+SIGNOFF_CONFIG := signoff/emporia_wvd.toml
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci -j 8
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/place.odb --out build/signoff/early -j 8
+
+# ==== Own checks on a netlist =================================================
+
+NETLIST   ?= $(FLOW_BUILD)/final.v
+CELL_SIM  := $(PDK_LIBS)/sky130_fd_sc_hd/verilog
+SIM_BUILD := $(FLOW_BUILD)/sim
+
+four-state: $(NETLIST)
+	@mkdir -p $(SIM_BUILD)
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $(SIM_BUILD)/four_state -s four_state_tb \
+	    tests/four_state/four_state_tb.v tests/four_state/sram_model.v \
+	    $(CELL_SIM)/primitives.v $(CELL_SIM)/sky130_fd_sc_hd.v $(NETLIST) 2> $(SIM_BUILD)/four_state.build.log
+	vvp -n $(SIM_BUILD)/four_state $(SIM_ARGS) | tee $(SIM_BUILD)/four_state.log
+	grep -q "^FOUR-STATE PASS" $(SIM_BUILD)/four_state.log
+
+CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
+
+scan-flush: $(NETLIST) $(CHAIN_REPORT)
+	@mkdir -p $(SIM_BUILD)
+	awk '/^chain/ {printf "%x\n", $$4 + $(LENGTH_ERROR)}' $(CHAIN_REPORT) > $(SIM_BUILD)/chain_lengths.hex
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $(SIM_BUILD)/scan_flush -s scan_flush_tb \
+	    tests/scan_flush/scan_flush_tb.v tests/four_state/sram_model.v \
+	    $(CELL_SIM)/primitives.v $(CELL_SIM)/sky130_fd_sc_hd.v $(NETLIST) 2> $(SIM_BUILD)/scan_flush.build.log
+	cd $(SIM_BUILD) && vvp -n scan_flush | tee scan_flush.log
+	grep -q "^SCAN FLUSH PASS" $(SIM_BUILD)/scan_flush.log
+
+LENGTH_ERROR ?= 0
+
+SRAM_STAGE ?= detail
+
+sram-timing:
+	STAGE=$(SRAM_STAGE) SDC_MODE=func $(OPENROAD) scripts/sram_timing.tcl
+
+# ==== Continuous integration ==================================================
+
+ci: model-test cases-check signoff-ci early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------------------
+# backend.mk
+# Scan stitching, clock tree, routing and GDS stages
+# ------------------------------------------------------------------------------
+
+KLAYOUT      := klayout -zz
+CLOCK_DB     ?= $(FLOW_BUILD)/cts_repair.odb
+
+.PHONY: stitch cts cts_repair groute droute finish gds clock-targets test-clock-targets
+
+# ==== Stage keys ==============================================================
+
+$(FLOW_BUILD)/stitch.key:     FORCE flow/stitch.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/detail.odb
+	$(update_key)
+$(FLOW_BUILD)/cts.key:        FORCE flow/cts.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/stitch.odb
+	$(update_key)
+$(FLOW_BUILD)/cts_repair.key: FORCE flow/cts_repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/cts.odb
+	$(update_key)
+$(FLOW_BUILD)/groute.key:     FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/cts_repair.odb
+	$(update_key)
+$(FLOW_BUILD)/droute.key:     FORCE flow/droute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb
+	$(update_key)
+$(FLOW_BUILD)/final.key:      FORCE flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/droute.odb
+	$(update_key)
+$(FLOW_BUILD)/gds.key:        FORCE flow/stream_gds.py $(FLOW_BUILD)/final.def
+	$(update_key)
+
+# ==== Stages ==================================================================
+
+# The last stage is named for its output rather than its script
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.key
+	$(call run_stage,gds,$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$(FLOW_BUILD)/final.def \
+	    -rd gds_file=$@)
+
+stitch:     $(FLOW_BUILD)/stitch.odb
+cts:        $(FLOW_BUILD)/cts.odb
+cts_repair: $(FLOW_BUILD)/cts_repair.odb
+groute:     $(FLOW_BUILD)/groute.odb
+droute:     $(FLOW_BUILD)/droute.odb
+finish:     $(FLOW_BUILD)/final.odb
+gds:        $(FLOW_BUILD)/final.gds
+
+# ==== Clock targets ===========================================================
+
+clock-targets: $(CLOCK_DB)
+	@for corner in ss tt ff; do \
+	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/clock_targets.tcl || exit 1; \
+	done
+
+# A plan of -0.50 ns at ss lies far outside the window, so the script must fail
+test-clock-targets: $(CLOCK_DB)
+	@if CLOCK_DB=$(CLOCK_DB) CORNER=ss PLAN_OFFSET_SS=-0.50 $(OPENROAD) scripts/clock_targets.tcl; then \
+	    echo "clock_targets.tcl passed a wrong plan"; exit 1; \
+	else \
+	    echo "clock_targets.tcl failed on a wrong plan, as it must"; \
+	fi

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# common.tcl
+# Shared set-up for the OpenROAD stages
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set build   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+set sdc_file constraints/emporia_wvd.sdc
+set sram_lib $build/kit/$sram_master.lib
+file mkdir $reports
+
+set stage_start [clock seconds]
+set_thread_count $thread_count
+
+# ==== Libraries ===============================================================
+
+# The typical SRAM view, the only one the kit has, serves both corners. Its
+# second reading only attaches the library to the fast corner, so the timer's
+# note that the library exists already is silenced.
+proc read_libraries {} {
+    global lib_slow lib_fast sram_lib
+    define_corners ss ff
+    read_liberty -corner ss $lib_slow
+    read_liberty -corner ff $lib_fast
+    read_liberty -corner ss $sram_lib
+    suppress_message STA 1140
+    read_liberty -corner ff $sram_lib
+    unsuppress_message STA 1140
+}
+
+proc apply_dont_use {} {
+    global dont_use_cells
+    foreach pattern $dont_use_cells {
+        set_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# ==== Constraints =============================================================
+
+# A warning while the SDC is read (an object that matches nothing, say) stops
+# the stage, since the timer would otherwise drop the constraint silently
+proc read_constraints {} {
+    global sdc_file
+    tee -quiet -variable sdc_log [list source $sdc_file]
+    set warnings [regexp -all -line -inline {^.*\[(WARNING|ERROR) STA-[0-9]+\].*$} $sdc_log]
+    if {[llength $warnings]} {
+        foreach {line kind} $warnings { puts $line }
+        error "reading $sdc_file gave [expr {[llength $warnings] / 2}] warnings"
+    }
+}
+
+# Every endpoint must be constrained and every clock must reach its registers.
+# Scan data and enable pins are open until the chains are stitched, so they
+# are counted apart and are the only endpoints allowed to stay unconstrained.
+proc check_constraints {stage} {
+    global reports
+    tee -quiet -variable setup_log {check_setup -verbose}
+    set open_scan 0
+    set problems {}
+    foreach line [split $setup_log \n] {
+        if {[regexp {^\s+\S+/SC[DE]$} $line]} {
+            incr open_scan
+        } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoints\.$} $line]} {
+            lappend problems $line
+        }
+    }
+    puts "check_setup: $open_scan scan data and enable pins await stitching"
+    if {[llength $problems]} {
+        puts [join $problems \n]
+        error "check_setup found [llength $problems] problems after $stage"
+    }
+    report_checks -unconstrained -path_delay max -format end -group_path_count 5 \
+        > $reports/${stage}_unconstrained.txt
+}
+
+# ==== Parasitics ==============================================================
+
+proc set_wire_parasitics {} {
+    global wire_rc_signal wire_rc_clock
+    set_wire_rc -signal -layer $wire_rc_signal
+    set_wire_rc -clock  -layer $wire_rc_clock
+}
+
+# ==== Checkpoints =============================================================
+
+proc load_stage {stage} {
+    global build
+    read_libraries
+    read_db $build/$stage.odb
+    apply_dont_use
+}
+
+# New buffers and tie cells join the supply nets before every checkpoint
+proc save_stage {stage} {
+    global build
+    global_connect
+    write_db $build/$stage.odb
+    record_time $stage
+}
+
+# One line a stage in times.txt, replaced when the stage runs again
+proc record_time {stage} {
+    global reports stage_start
+    set lines {}
+    if {[file exists $reports/times.txt]} {
+        set channel [open $reports/times.txt]
+        set lines [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] "^$stage "]
+        close $channel
+    }
+    lappend lines [format "%-10s %6d s" $stage [expr {[clock seconds] - $stage_start}]]
+    set channel [open $reports/times.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
+# ==== Reports =================================================================
+
+proc report_timing_summary {stage} {
+    global reports
+    set file $reports/${stage}_timing.txt
+    report_tns -digits 3                                       > $file
+    report_wns -digits 3                                       >> $file
+    report_worst_slack -max -digits 3                          >> $file
+    report_worst_slack -min -digits 3                          >> $file
+    report_checks -path_delay max -group_path_count 5 -format end >> $file
+    report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $file
+    report_design_area                                         >> $file
+}

@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# finish.tcl
+# Fill, final checks and hand-off views
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage droute
+
+# ==== Fill ====================================================================
+
+# Plain fill only, since decap cells placed after routing can break spacing
+# to the wires above them
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose -report_file_name $reports/final_placement.rpt
+
+# ==== Views ===================================================================
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+
+# ==== Final checks ============================================================
+
+check_antennas -report_file $reports/final_antennas.txt
+
+set ::clock_tree_built 1
+read_constraints
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $rules.max.calibre
+write_spef $build/final.spef
+check_constraints final
+report_timing_summary final
+
+# Worst and total negative slack by corner
+set channel [open $reports/final_corners.txt w]
+foreach corner {ss ff} {
+    foreach delay {max min} {
+        set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner \
+                                             -group_path_count 1 -sort_by_slack] 0] slack]
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0.0 \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        puts $channel [format "%-3s %-4s wns %8.3f  tns %10.3f" $corner $delay $worst $total]
+    }
+}
+close $channel

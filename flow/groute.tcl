@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------------------
+# groute.tcl
+# Global routing and antenna repair
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage cts_repair
+set ::clock_tree_built 1
+read_constraints
+set_wire_parasitics
+
+# ==== SRAM antenna values =====================================================
+
+# The SRAM LEF has no antenna values, so check_antennas would pass nets into
+# the macro that break the rule in the GDS. Each input pin is given the gate
+# area of a small cell input here, in the database only.
+set sram_gate_area 0.06
+set master [[ord::get_db] findMaster $sram_master]
+foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+    if {![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_gate_area
+    }
+}
+
+# ==== Layers ==================================================================
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Capacity is held back on the lower layers, where pin access crowds, to keep
+# detailed routing short
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ==== Global route ============================================================
+
+# Overflow stops the stage, with the congestion report left for diagnosis
+set congestion_report $reports/groute_congestion.rpt
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+    puts "global route failed: $message"
+    puts "congestion report: $congestion_report"
+    error "global route overflow"
+}
+
+# ==== Antennas ================================================================
+
+# Diodes are legalized with the tie cells' padding in force
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_antennas -report_file $reports/groute_antennas.txt
+
+check_placement -verbose -report_file_name $reports/groute_placement.rpt
+
+# ==== Reports =================================================================
+
+estimate_parasitics -global_routing
+report_timing_summary groute
+
+# Worst and total negative slack by corner
+set channel [open $reports/groute_corners.txt w]
+foreach corner {ss ff} {
+    foreach delay {max min} {
+        set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner \
+                                             -group_path_count 1 -sort_by_slack] 0] slack]
+        set total 0.0
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max 0.0 \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set total [expr {$total + [get_property $path slack]}]
+        }
+        puts $channel [format "%-3s %-4s wns %8.3f  tns %10.3f" $corner $delay $worst $total]
+    }
+}
+close $channel
+
+save_stage groute

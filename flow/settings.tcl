@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# settings.tcl
+# Flow settings for emporia_wvd, by stage
+# ------------------------------------------------------------------------------
+
+# ==== Kit =====================================================================
+
+set kit_ref         $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef        $kit_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef        $kit_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set sram_lef        $kit_ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+set lib_slow        $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast        $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_master     sky130_sram_2kbyte_1rw1r_32x512_8
+set site            unithd
+set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell        {sky130_fd_sc_hd__conb_1 HI LO}
+set buffer_cell     {sky130_fd_sc_hd__buf_2 A X}
+set dont_use_cells  {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+# Delay cells stay out of synthesis only, so that hold repair can use them
+set synth_dont_use  {
+    sky130_fd_sc_hd__clkdlybuf4s*
+    sky130_fd_sc_hd__dlygate4sd*
+    sky130_fd_sc_hd__dlymetal6s*
+}
+
+# ==== Run =====================================================================
+
+set thread_count    8
+set power_net       VPWR
+set ground_net      VGND
+
+# ==== Synthesis ===============================================================
+
+set synth_period_ps 12345
+
+# ==== Floorplan ===============================================================
+
+set target_utilization  0.46
+set utilization_band    {0.44 0.50}
+set aspect_ratio        1.4
+set notch_width_ratio   0.35
+set notch_height_ratio  0.45
+set notch_keepout       20.0
+set core_margin         10.0
+set tap_distance        14.0
+# Kit rule: every cell within this distance of a tap along both wells
+set tap_rule            15.0
+# Outline as {width height} in um, filled in at RTL freeze; empty derives it
+set outline_frozen      {}
+
+# Macro rows, south to north, each listed from the west
+set macro_rows {
+    south R0 {u_ob0 u_ob1 u_lb0 u_lb1}
+    north MX {u_bb0 u_bb1 u_bb2 u_bb3}
+}
+set macro_gap           60.0
+set south_clearance     40.0
+set channel_height      280.0
+set channel_minimum     240.0
+set notch_clearance     50.0
+set macro_halo          10.0
+# SRAM top edges routed well at 0.8 um above a multiple of 6.9 um
+set macro_grid_y        6.9
+set macro_grid_offset   0.8
+
+# ==== Pins ====================================================================
+
+set pin_layer_west      met3
+set pin_layer_south     met2
+# Each group is an edge, a stretch of it and the ports that it holds:
+# north_arm is the west edge of the arm above the lower band, north_row and
+# channel are the heights of the band-buffer row and of the read channel,
+# west_strip lies west of the SRAM rows, middle_gap under the middle gap of
+# the south row
+set pin_groups {
+    west   north_arm    {s_axis_*}
+    west   north_row    {clk_mem rst_mem_n}
+    west   channel      {m_axis_*}
+    south  west_strip   {apb_* irq presetn pclk scan_* test_mode}
+    south  middle_gap   {clk_core rst_core_n}
+}
+
+# ==== Power grid ==============================================================
+
+set rail_width          0.48
+set strap_width         1.6
+set met4_pitch          54.4
+set met5_pitch          54.4
+
+# ==== Placement and routing ===================================================
+
+set signal_layers       {met1 met4}
+set clock_layers        {met3 met4}
+set supply_top_layer    met5
+set place_density       0.60
+# Timing-driven placement takes about ten times as long, so the CI flow turns
+# it off through PLACE_TIMING_DRIVEN=0
+set place_timing_driven 1
+set wire_rc_signal      met2
+set wire_rc_clock       met4
