@@ -716,23 +716,25 @@ Outline
 The core area is (standard cells + taps + macros) / 0.46. The outline is an
 L with a 1.4:1 bounding box whose upper-right notch, 35% of the width by 45%
 of the height, holds the display DAC and its reference. The L keeps
-1 - 0.35 x 0.45 = 84.25% of its box. Table 9 gives the planned figures, which
-the first synthesis area replaces and which are fixed at RTL freeze.
+1 - 0.35 x 0.45 = 84.25% of its box. Table 9 gives the planned figures and
+those of the first synthesis, which are fixed at RTL freeze.
 
-Table 9. Planned outline
+Table 9. Outline
 
-==============================  ==================
-item                            value
-==============================  ==================
-standard cells (estimate)       455,000 um2
-taps (estimate)                 60,000 um2
-macros                          8 x 284,538 um2
-core area at 46%                6.07 mm2
-bounding box                    3,176 x 2,269 um
-notch                           1,112 x 1,021 um
-lower band height               1,248 um
-north arm width                 2,064 um
-==============================  ==================
+==============================  ==================  ====================
+item                            plan                first synthesis
+==============================  ==================  ====================
+standard cells                  455,000 um2         469,299 um2
+macros                          8 x 284,538 um2     8 x 284,538 um2
+core area at 46%                6.07 mm2            6.24 mm2
+die (bounding box)              3,176 x 2,269 um    3,243.00 x 2,317.44 um
+notch corner (x, y)             -                   2,107.95, 1,274.59
+notch                           1,112 x 1,021 um    1,135.05 x 1,042.85 um
+==============================  ==================  ====================
+
+The first-synthesis outline comes from ``flow/outline.tcl``, which solves for
+the die width with the core 10 um inside the die and the taps counted as a
+share of the rows, and places the die edges on the site and row grid.
 
 No cell, pin or signal wire lies on the notch edges or within 20 um of them.
 
