@@ -152,6 +152,7 @@ sram-timing:
 # ==== Continuous integration ==================================================
 
 ci: model-test cases-check signoff-ci early
+	@echo "ci: 4 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,66 @@
+.. ===========================================================================
+.. runs.rst: table of runs
+.. ===========================================================================
+
+================
+Emporia-WVD runs
+================
+
+Table 1 lists every run that decided something, oldest first. Slacks are at
+ss_100C_1v60 for setup and at the worst corner for hold, in ns. A dash means
+the stage did not produce the figure.
+
+Table 1. Runs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 8 8 8 8 8 22
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - ``num_decoders``
+     - ``2bd3ce6``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 51,291 cells, 466,990 um2 (4 decoders)
+   * - ``bench``
+     - ``54df1fb``
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``section_cycles`` 985
+   * - ``placement``
+     - ``55d6882``
+     - detailed placement
+     - +0.553
+     - 0
+     - +0.065
+     - -
+     - -
+     - 46.26% of the L-shaped core
+   * - ``clock_tree``
+     - ``55d6882``
+     - clock tree and repair
+     - +0.553
+     - 0
+     - +0.100
+     - -
+     - -
+     - hold buffers 0.5% of cell area
+
+Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
+``placement.rst``, ``clock_tree.rst``.
