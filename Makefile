@@ -149,6 +149,25 @@ SRAM_STAGE ?= detail
 sram-timing:
 	STAGE=$(SRAM_STAGE) SDC_MODE=func $(OPENROAD) scripts/sram_timing.tcl
 
+# ==== Back end and sign-off ===================================================
+
+FORCE:
+
+include flow/backend.mk
+
+# The whole sign-off: every stage to GDS, the signoff command in both modes
+# and every corner, then the project's own checks on the final database. Each
+# check runs even when an earlier one fails, and the target fails at the end.
+signoff: gds
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
+	$(MAKE) CHECK_DB=$(FLOW_BUILD)/final.odb check-floorplan || failed=1; \
+	$(MAKE) CLOCK_DB=$(FLOW_BUILD)/final.odb clock-targets || failed=1; \
+	$(MAKE) SRAM_STAGE=final sram-timing || failed=1; \
+	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v four-state || failed=1; \
+	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v scan-flush || failed=1; \
+	exit $$failed
+
 # ==== Continuous integration ==================================================
 
 ci: model-test cases-check signoff-ci early

@@ -29,16 +29,18 @@ check_antennas -report_file $reports/final_antennas.txt
 
 set ::clock_tree_built 1
 read_constraints
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-define_process_corner -ext_model_index 0 max
-extract_parasitics -ext_model_file $rules.max.calibre
-write_spef $build/final.spef
 check_constraints final
-report_timing_summary final
 
-# Worst and total negative slack by corner
+# Each corner is timed on its own extraction: max RC at ss, min RC at ff
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
 set channel [open $reports/final_corners.txt w]
-foreach corner {ss ff} {
+foreach {corner extraction} {ss max ff min} {
+    extract_parasitics -ext_model_file $rules.$extraction.calibre
+    write_spef $build/final_$corner.spef
+    if {$corner eq "ss"} {
+        report_timing_summary final
+    }
     foreach delay {max min} {
         set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner \
                                              -group_path_count 1 -sort_by_slack] 0] slack]

@@ -15,6 +15,7 @@ set fast_scale [expr {[info exists ::env(FAST_SCALE)] ? $::env(FAST_SCALE) : 0.7
 set report     $reports/sram_timing_$stage.txt
 
 load_stage $stage
+set ::clock_tree_built [expr {$stage ni {floorplan pdn scan place repair detail stitch}}]
 read_constraints
 set_wire_parasitics
 if {[file exists $build/$stage.spef]} {
