@@ -14,25 +14,32 @@ an L-shaped outline.
 ## Status
 
 The design is not signed off. The RTL is complete at full size and passes
-its testbench, coverage and mutation checks; the flow reaches a placed
-database on the L-shaped floorplan. Clock tree, routing, GDS and the full
-sign-off run are not built yet. Open items are listed in `signoff/pending`.
+its testbench, coverage and mutation checks in CI. The flow reaches a placed
+database on the L-shaped floorplan, and a first back-end pass has stitched
+the scan chains, built the clock trees with the skew schedule and routed
+globally with no overflow. Detailed routing, GDS and the whole sign-off run
+have not completed yet. RTL freeze has not been declared. Open items are
+listed in `signoff/pending`.
 
 Table 1 gives the targets against the measured results. Each figure names
-the run that made it; `runs/runs.rst` gives the commit of each run.
+the run that made it; `runs/runs.rst` gives the commit of each run, and
+figures from before extraction are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| section cycles (`bench_section_cycles`) | 1,018 or less | 985 | bench, workload |
-| placed setup slack at ss, `clk_core` | -0.62 ns or better (issue bar) | see runs | placement |
-| setup and hold at ss and ff, routed | 0 or better | not measured | |
-| `clk_core` insertion delay | 3.5 ns or less | not measured | |
-| skew within a scheduled group | 0.6 ns or less | not measured | |
-| scheduled offset error | 0.15 ns or less | not measured | |
-| hold buffers | under 8% of cell area | not measured | |
+| section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `bench` |
+| placed setup slack at ss | -0.62 ns or better | +0.553 ns | `placement` |
+| setup at ss after global route (estimate) | 0 or better | +0.455 ns | `clock_tree` |
+| hold at ff after global route (estimate) | 0 or better | +0.074 ns | `clock_tree` |
+| `clk_core` insertion delay at ss (estimate) | 3.5 ns or less | 3.202 ns | `clock_tree` |
+| skew within a scheduled group at ss (estimate) | 0.6 ns or less | 0.403 ns | `clock_tree` |
+| SRAM group offset, ss / tt / ff (estimate) | plan +-0.15 ns | -0.921 / -0.505 / -0.344 ns | `clock_tree` |
+| hold buffers | under 8% of cell area | 0.5% | `clock_tree` |
 | static IR drop per rail | 3% or less | not measured | |
-| coverage, lines and branches | 90% or more | passed | signoff coverage |
-| mutants caught | 85% and 70% | passed | signoff mutants |
+| setup and hold, extracted, every mode | 0 or better | not measured | |
+| coverage, lines and branches | 90% or more | 98.5% and 98.5% | `bench` |
+| mutants caught, all and control | 85% and 70% | 29 of 30 and 16 of 20 | `mutants` |
+| utilization of the L-shaped core | 46% at the floorplan | 45.96% | `placement` |
 
 ## Tools
 
