@@ -128,3 +128,35 @@ proc report_timing_summary {stage} {
     report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $file
     report_design_area                                         >> $file
 }
+
+# ==== Read capture registers ==================================================
+
+# Registers fed by an SRAM's dout1, directly or through buffers and one mux
+proc capture_registers {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {![string match *sram* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![string match dout1* [[$iterm getMTerm] getName]]} continue
+            set nets [list [$iterm getNet]]
+            for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+                set next {}
+                foreach net $nets {
+                    if {$net eq "NULL"} continue
+                    foreach load [$net getITerms] {
+                        if {![$load isInputSignal]} continue
+                        set cell [$load getInst]
+                        set master [[$cell getMaster] getName]
+                        if {[$cell findITerm CLK] ne "NULL"} {
+                            if {[[$load getMTerm] getName] eq "D"} { dict set found [$cell getName] 1 }
+                        } elseif {[regexp {__(buf|clkbuf|mux2)_} $master]} {
+                            lappend next [[$cell findITerm X] getNet]
+                        }
+                    }
+                }
+                set nets $next
+            }
+        }
+    }
+    return [dict keys $found]
+}

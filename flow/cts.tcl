@@ -14,36 +14,6 @@ set block [ord::get_db_block]
 
 # ==== SRAM group ==============================================================
 
-# Registers fed by an SRAM's dout1, directly or through buffers and one mux
-proc capture_registers {block} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {![string match *sram* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![string match dout1* [[$iterm getMTerm] getName]]} continue
-            set nets [list [$iterm getNet]]
-            for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-                set next {}
-                foreach net $nets {
-                    if {$net eq "NULL"} continue
-                    foreach load [$net getITerms] {
-                        if {![$load isInputSignal]} continue
-                        set cell [$load getInst]
-                        set master [[$cell getMaster] getName]
-                        if {[$cell findITerm CLK] ne "NULL"} {
-                            if {[[$load getMTerm] getName] eq "D"} { dict set found [$cell getName] 1 }
-                        } elseif {[regexp {__(buf|clkbuf|mux2)_} $master]} {
-                            lappend next [[$cell findITerm X] getNet]
-                        }
-                    }
-                }
-                set nets $next
-            }
-        }
-    }
-    return [dict keys $found]
-}
-
 set port_net [[$block findBTerm clk_core] getNet]
 set group_pins {}
 foreach inst [$block getInsts] {

@@ -39,7 +39,7 @@ crossings      +3.48 ns      within the 10 ns bound
 =============  ============  ===================================================
 
 Total negative slack is 0, the worst hold slack +0.065 ns and the worst setup
-slack at ff +1.67 ns. The issue bar (placed setup at ss within 5% of the
+slack at ff +1.67 ns. The placement bar (placed setup at ss within 5% of the
 period, -0.62 ns) is met with margin, and no path class is left unexplained.
 An earlier placement, made while the flow scripts were still changing, had
 a worst slack of -0.072 ns on the recovery check of line-buffer address

@@ -28,7 +28,7 @@ figures from before extraction are estimates.
 | target | limit | measured | run |
 |---|---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `bench` |
-| placed setup slack at ss | -0.62 ns or better | +0.553 ns | `placement` |
+| placed setup slack at ss | -0.62 ns or better (5% of the period) | +0.553 ns | `placement` |
 | setup at ss after global route (estimate) | 0 or better | +0.455 ns | `clock_tree` |
 | hold at ff after global route (estimate) | 0 or better | +0.074 ns | `clock_tree` |
 | `clk_core` insertion delay at ss (estimate) | 3.5 ns or less | 3.202 ns | `clock_tree` |
