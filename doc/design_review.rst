@@ -94,8 +94,8 @@ Table 1. Plan review
      - serious
      - Planned offsets of -1.00, -0.57 and -0.39 ns, built from clock buffers
        only.
-     - the clock-target script on the routed tree at each corner (not built
-       yet)
+     - ``scripts/clock_targets.tcl`` at ss, tt and ff (first tree, estimated
+       parasitics: met)
    * - 8
      - Sizing by cell count alone could choose three decoders, which need
        about 1,188 cycles per section.
@@ -163,14 +163,15 @@ Table 2. Second review
      - serious
      - The capture registers share their macro's scheduled arrival, and the
        macro-to-capture clock distance is held to 0.5 ns at every corner.
-     - the clock-target script on the routed tree (not built yet)
+     - ``scripts/clock_targets.tcl``, clk1 to capture at most 0.5 ns at each
+       corner (first tree: 0.10 to 0.19 ns)
    * - 16
      - A 10% derate on the typical SRAM view understates the slow corner,
        where logic is about 1.75 times slower than at tt.
      - serious
      - The project's timing script also times the macro arcs scaled by 1.8
        at ss and 0.7 at ff, and reports them as estimates.
-     - own SRAM timing script after routing (not built yet)
+     - ``scripts/sram_timing.tcl`` (first tree: met at ss and ff, estimates)
    * - 17
      - Enabling again during a running pair (after ``presetn``, or after a
        disable) makes the core copy a new configuration in mid-pair.
