@@ -69,7 +69,14 @@ module section_sequencer (
     logic accept;
     logic swap;
 
-    assign busy = pair_active || enable_sync;
+    // BUSY crosses to pclk through a synchronizer, so it leaves a flop
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            busy <= 1'b0;
+        end else begin
+            busy <= pair_active || enable_sync;
+        end
+    end
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin

@@ -6,9 +6,13 @@ include = "signoff/emporia_wvd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A database of an earlier stage can be judged with -D database=PATH
+[vars]
+database = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
+odb   = "$database"
 gds   = "build/flow/final.gds"
 
 # ---------------------------------------------------------------------------
@@ -75,3 +79,67 @@ name     = "test_mode"
 modes    = ["func"]
 driver   = "sky130_fd_sc_hd__buf_2"
 load_ff  = 10
+
+# ---------------------------------------------------------------------------
+# Netlist structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot", "apb_pstrb[1]",
+          "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+          "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]",
+          "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the registers ignore APB protection and have no field in write-data bits 4 to 15 and 28 to 31, so byte strobe 1 selects nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[29]", "apb_prdata[31]",
+          "m_axis_tdata[15]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]",
+          "m_axis_tdata[31]", "m_axis_tdata[44]", "m_axis_tdata[45]", "m_axis_tdata[46]",
+          "m_axis_tdata[47]", "m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]",
+          "m_axis_tdata[63]"]
+reason = "no register has a one in read-data bits 29 and 31; samples are zero-extended 12-bit values and no descriptor field reaches those beat bits"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_output_packer.u_output_fifo.read_binary[4]_reg", "u_output_packer.u_output_fifo.read_gray[*]_reg",
+          "u_output_packer.u_output_fifo.u_write_pointer_sync.data_in[*]_reg",
+          "u_stream_front_end.u_input_fifo.read_binary[3]_reg", "u_stream_front_end.u_input_fifo.read_gray[*]_reg",
+          "u_stream_front_end.u_input_fifo.u_write_pointer_sync.data_in[*]_reg",
+          "u_register_file.acknowledge_toggle[*]_reg", "u_register_file.request_toggle[*]_reg",
+          "u_register_file.enable_reg", "core_busy_reg"]
+reason = "Gray-coded FIFO pointers, event request and acknowledge toggles, and the ENABLE and BUSY levels, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn", "rst_core_n", "rst_mem_n"]
+reason = "each reset pin reaches only the reset_sync and reset_crossing cells of the domains it resets"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_mem_reset.caught_synced_reg", "u_core_mem_reset.hold_count[*]_reg",
+          "u_core_reset_sync.second_stage_reg", "u_pclk_reset_sync.second_stage_reg"]
+reason = "a domain's released reset reaches another domain only through that domain's reset_crossing"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["config_bayer_reg", "config_interlaced_reg", "config_tiles[*]_reg", "config_rows[*]_reg"]
+reason = "FORMAT and GEOMETRY are held static while ENABLE or BUSY is set, and the core copies them only while the synchronized ENABLE is high and no pair runs"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_output_packer.u_output_fifo.entries[*][*]_reg", "u_stream_front_end.u_input_fifo.entries[*][*]_reg"]
+reason = "FIFO words are read only after the synchronized Gray write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.sent_count[*]_reg"]
+reason = "the event count is held while its request toggle crosses, and is read only after the synchronized toggle changes"
