@@ -54,13 +54,22 @@ Table 1. Runs
      - 46.26% of the L-shaped core
    * - ``clock_tree``
      - ``55d6882``
-     - clock tree and repair
-     - +0.553
+     - global route
+     - +0.455
      - 0
-     - +0.100
-     - -
+     - +0.074
+     - 0
      - -
      - hold buffers 0.5% of cell area
+   * - ``crossings``
+     - ``cbca221``
+     - structure and crossings on the tree database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1 crossing fault found and fixed in the RTL
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
-``placement.rst``, ``clock_tree.rst``.
+``placement.rst``, ``clock_tree.rst``, ``crossings.rst``.

@@ -17,8 +17,10 @@ The design is not signed off. The RTL is complete at full size and passes
 its testbench, coverage and mutation checks in CI. The flow reaches a placed
 database on the L-shaped floorplan, and a first back-end pass has stitched
 the scan chains, built the clock trees with the skew schedule and routed
-globally with no overflow. Detailed routing, GDS and the whole sign-off run
-have not completed yet. RTL freeze has not been declared. Open items are
+globally with no overflow. The structure and crossing checks on that
+database found one crossing fault (BUSY formed by logic ahead of its
+synchronizer), which is fixed in the RTL. Detailed routing, GDS and the whole
+sign-off run have not completed yet. RTL freeze has not been declared. Open items are
 listed in `signoff/pending`.
 
 Table 1 gives the targets against the measured results. Each figure names
