@@ -61,8 +61,11 @@ hold, ff               +0.100           +0.074
 =====================  ===============  ===============
 
 The macro paths with the SRAM view scaled by 1.8 at ss and 0.7 at ff
-(``scripts/sram_timing.tcl``, estimates) kept +6.548 ns into the macros and
-+3.097 ns out of them at ss, and +0.274 and +6.494 ns at ff.
+(``scripts/sram_timing.tcl`` on ``cts_repair.odb``, propagated clocks,
+estimates) kept +5.411 ns of setup into the macros and +3.310 ns out of them
+at ss, and +0.527 and +6.434 ns of hold at ff. A first run of the script
+before it set ``::clock_tree_built`` timed ideal clocks and gave +6.548,
++3.097, +0.274 and +6.494 ns.
 
 Global routing on met1 to met4 had no overflow, with 17% of the met1 to met3
 resources used and 5% of met4, and the antenna check after it found no
