@@ -16,6 +16,7 @@ OPENROAD_PY  := openroad -python -exit
 PDK_LIBS     := $(PDK_ROOT)/sky130A/libs.ref
 SRAM         := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB     := $(FLOW_BUILD)/kit/$(SRAM).lib
+SRAM_LEF     := $(FLOW_BUILD)/kit/$(SRAM).lef
 
 RTL          := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                   $(DESIGN_JSON) 2>/dev/null)
@@ -47,7 +48,8 @@ endef
 
 $(FLOW_BUILD)/synth.key:      FORCE flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL) $(SRAM_LIB)
 	$(update_key)
-$(FLOW_BUILD)/floorplan.key:  FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/floorplan.key:  FORCE flow/floorplan.tcl flow/outline.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/synth.v \
+                              $(SRAM_LEF)
 	$(update_key)
 $(FLOW_BUILD)/pdn.key:        FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.odb
 	$(update_key)
@@ -68,6 +70,12 @@ $(FLOW_BUILD)/detail.key:     FORCE flow/detail.tcl $(FLOW_COMMON) $(SDC) $(FLOW
 $(SRAM_LIB): $(PDK_LIBS)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The SRAM LEF states no antenna values, so the antenna check would pass long
+# nets into the macro. Each input pin gets the gate area of a small cell input.
+$(SRAM_LEF): $(PDK_LIBS)/sky130_sram_macros/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.key
 	$(call run_stage,synth,$(YOSYS) -l $(LOGS)/synth.yosys.log -c flow/synth.tcl)

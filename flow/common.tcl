@@ -9,6 +9,7 @@ set build   [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build
 set reports $build/reports
 set sdc_file constraints/emporia_wvd.sdc
 set sram_lib $build/kit/$sram_master.lib
+set sram_lef $build/kit/$sram_master.lef
 file mkdir $reports
 
 set stage_start [clock seconds]

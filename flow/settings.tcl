@@ -8,7 +8,6 @@
 set kit_ref         $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef        $kit_ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef        $kit_ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
-set sram_lef        $kit_ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 set lib_slow        $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set lib_fast        $kit_ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master     sky130_sram_2kbyte_1rw1r_32x512_8
@@ -50,8 +49,8 @@ set core_margin         10.0
 set tap_distance        14.0
 # Kit rule: every cell within this distance of a tap along both wells
 set tap_rule            15.0
-# Outline as {width height} in um, filled in at RTL freeze; empty derives it
-set outline_frozen      {}
+# Outline as {width height} in um, fixed at RTL freeze; empty derives it
+set outline_frozen      {3243.00 2317.44}
 
 # Macro rows, south to north, each listed from the west
 set macro_rows {

@@ -33,8 +33,11 @@ vars = { SDC_MODE = "shift" }
 # Macros
 # ---------------------------------------------------------------------------
 
+# The flow's copy of the kit LEF gives each input pin an antenna gate area of
+# 0.06 um2, which the kit LEF leaves out
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ---------------------------------------------------------------------------
 # Timing cases
