@@ -6,7 +6,7 @@
 KLAYOUT      := klayout -zz
 CLOCK_DB     ?= $(FLOW_BUILD)/cts_repair.odb
 
-.PHONY: stitch cts cts_repair groute droute finish gds clock-targets test-clock-targets
+.PHONY: stitch cts cts_repair shift_repair groute droute finish gds views clock-targets test-clock-targets
 
 # ==== Stage keys ==============================================================
 
@@ -16,7 +16,9 @@ $(FLOW_BUILD)/cts.key:        FORCE flow/cts.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BU
 	$(update_key)
 $(FLOW_BUILD)/cts_repair.key: FORCE flow/cts_repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/cts.odb
 	$(update_key)
-$(FLOW_BUILD)/groute.key:     FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/cts_repair.odb
+$(FLOW_BUILD)/shift_repair.key: FORCE flow/shift_repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/cts_repair.odb
+	$(update_key)
+$(FLOW_BUILD)/groute.key:     FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/shift_repair.odb
 	$(update_key)
 $(FLOW_BUILD)/droute.key:     FORCE flow/droute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb
 	$(update_key)
@@ -40,6 +42,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.key
 stitch:     $(FLOW_BUILD)/stitch.odb
 cts:        $(FLOW_BUILD)/cts.odb
 cts_repair: $(FLOW_BUILD)/cts_repair.odb
+shift_repair: $(FLOW_BUILD)/shift_repair.odb
 groute:     $(FLOW_BUILD)/groute.odb
 droute:     $(FLOW_BUILD)/droute.odb
 finish:     $(FLOW_BUILD)/final.odb
@@ -59,3 +62,16 @@ test-clock-targets: $(CLOCK_DB)
 	else \
 	    echo "clock_targets.tcl failed on a wrong plan, as it must"; \
 	fi
+
+# ==== Hand-off views ==========================================================
+
+# GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF and SDC,
+# collected in build/flow/views
+views: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.odb
+	@for corner in ss ff; do \
+	    echo "-- views $$corner"; \
+	    CORNER=$$corner $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	        || { tail -n 40 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/views/emporia_wvd.gds
+	@ls $(FLOW_BUILD)/views
