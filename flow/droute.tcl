@@ -7,14 +7,28 @@ source flow/common.tcl
 
 load_stage groute
 
+# Detailed routing is most of the run, so it takes 12 of the 15 cores and
+# leaves three to checks that run beside it
+set_thread_count 12
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $reports/droute_drc.rpt -verbose 1
+set route_arguments [list -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_arguments
+
+# ==== Antennas ================================================================
+
+# Rerouted long nets can break the antenna rule again after the repair at
+# global route, so diodes are added and the changed nets routed again
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas] == 0} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_arguments
+}
+check_antennas -report_file $reports/droute_antennas.txt
 
 set channel [open $reports/droute_violations.txt w]
 puts $channel "router violations [detailed_route_num_drvs]"
 close $channel
-
-# Rerouted long nets can break the antenna rule again after repair
-check_antennas -report_file $reports/droute_antennas.txt
 
 save_stage droute
