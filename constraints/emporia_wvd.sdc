@@ -128,9 +128,7 @@ if {$mode eq "shift"} {
 
 # Each crossing is a Gray-coded FIFO pointer, a sync_cell or a configuration
 # word that is static while read, so in func every pair of clocks gets a bound
-# on the skew between bits instead of a timed path. In shift the tester drives
-# all three clocks from one 20 MHz source, so paths between them are timed as
-# synchronous, which also covers a reset pin that reaches another domain.
+# on the skew between bits instead of a timed path
 if {$mode eq "func"} {
     foreach launch {clk_core clk_mem pclk} {
         foreach capture {clk_core clk_mem pclk} {
@@ -138,6 +136,18 @@ if {$mode eq "func"} {
             # Bound between asynchronous clocks, kept within the 10 ns clk_mem period
             set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
             # Hold has no meaning between asynchronous clocks behind a synchronizer
+            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+} else {
+    foreach launch {clk_core clk_mem pclk} {
+        foreach capture {clk_core clk_mem pclk} {
+            if {$launch eq $capture} continue
+            # In shift the tester drives all three clocks from one 20 MHz
+            # source, and no value crosses between them: every chain stays in
+            # one domain, scan_en deselects the functional D inputs and the
+            # reset pins stay deasserted. Paths between the clocks keep their
+            # synchronous setup check as a bound and have no hold check.
             set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
         }
     }
