@@ -773,4 +773,6 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on
 ``scan_en``, so they are transparent in shift. ``test_mode`` takes the flop
 resets straight from the reset pins. In the functional mode ``scan_en`` and
 ``test_mode`` are held at 0, and in shift mode at 1, with all three clocks at
-20 MHz.
+20 MHz from one tester source. The reset pins stay deasserted while chains
+shift, so no value crosses between clock domains in shift mode and paths
+between the clocks have no hold check there.
