@@ -118,11 +118,12 @@ cases-check:
 
 SIGNOFF_CONFIG := signoff/emporia_wvd.toml
 
-signoff-ci:
+# signoff reads the flow's copy of the SRAM LEF named under [[macro]]
+signoff-ci: $(SRAM_LEF)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out build/signoff/ci -j 8
 
-early: ci-flow
+early: ci-flow $(SRAM_LEF)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/place.odb --out build/signoff/early -j 8
 
 # ==== Own checks on a netlist =================================================
