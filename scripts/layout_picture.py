@@ -1,10 +1,13 @@
-# ==========================================================================
-# layout_picture.py: PNG picture of a placed or routed database
-# ==========================================================================
+# ------------------------------------------------------------------------------
+# layout_picture.py
+# PNG picture of cell density or routed track use
+# ------------------------------------------------------------------------------
 
-# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE [WIDTH]
+# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE [WIDTH] [tracks]
 # Standard cells are drawn by density on a raster, macros and blockages as
-# boxes, so the picture needs no viewer or image package.
+# boxes, so the picture needs no viewer or image package. With 'tracks', each
+# global-routing cell of a routed database is coloured by the highest share
+# of its tracks that signal wires take on any of met1 to met4.
 
 import struct
 import sys
@@ -15,6 +18,7 @@ import odb
 database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+track_map = len(sys.argv) > 4 and sys.argv[4] == "tracks"
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -73,26 +77,98 @@ for blockage in block.getBlockages():
 
 # ==== Cells by density ========================================================
 
-pixel_area = (1.0 / scale) ** 2
-for instance in block.getInsts():
-    master = instance.getMaster()
-    if master.isBlock() or not instance.isPlaced():
-        continue
-    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.isFiller():
-        continue
-    box = instance.getBBox()
-    left, right, top, bottom = to_pixels(box)
-    share = box.getDX() * box.getDY() / pixel_area / ((right - left + 1) * (bottom - top + 1))
-    for row in range(top, bottom + 1):
-        for column in range(left, right + 1):
-            density[row][column] += share
+def draw_density():
+    pixel_area = (1.0 / scale) ** 2
+    for instance in block.getInsts():
+        master = instance.getMaster()
+        if master.isBlock() or not instance.isPlaced():
+            continue
+        if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.isFiller():
+            continue
+        box = instance.getBBox()
+        left, right, top, bottom = to_pixels(box)
+        share = box.getDX() * box.getDY() / pixel_area / ((right - left + 1) * (bottom - top + 1))
+        for row in range(top, bottom + 1):
+            for column in range(left, right + 1):
+                density[row][column] += share
 
-for row in range(height):
-    for column in range(width):
-        level = min(1.0, density[row][column])
-        if level > 0.02:
-            pixels[row][column] = tuple(
-                int(low + (high - low) * level) for low, high in zip(CELL_LOW, CELL_HIGH))
+    for row in range(height):
+        for column in range(width):
+            level = min(1.0, density[row][column])
+            if level > 0.02:
+                pixels[row][column] = tuple(
+                    int(low + (high - low) * level) for low, high in zip(CELL_LOW, CELL_HIGH))
+
+
+# ==== Track use ===============================================================
+
+TRACK_PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
+USE_LOW  = (235, 240, 245)
+USE_HIGH = (200, 30, 30)
+
+
+def add_wire(box, layer, length, xs, ys, step):
+    horizontal = box.dx() >= box.dy()
+    start, end = (box.xMin(), box.xMax()) if horizontal else (box.yMin(), box.yMax())
+    across = (box.yMin() + box.yMax()) // 2 if horizontal else (box.xMin() + box.xMax()) // 2
+    origin, other = (xs[0], ys[0]) if horizontal else (ys[0], xs[0])
+    fixed = (across - other) // step
+    position = start
+    while position < end:
+        cell = (position - origin) // step
+        stop = min(end, origin + (cell + 1) * step)
+        key = (cell, fixed) if horizontal else (fixed, cell)
+        usage = length.setdefault(key, {})
+        usage[layer] = usage.get(layer, 0) + (stop - position)
+        position = stop
+
+
+def draw_track_use():
+    dbu = block.getDbUnitsPerMicron()
+    grid = block.getGCellGrid()
+    if grid is None:
+        sys.exit("the database has no global-routing grid")
+    xs, ys = list(grid.getGridX()), list(grid.getGridY())
+    step = xs[1] - xs[0]
+    length = {}
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    segments = 0
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        wire = net.getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if shape.isVia():
+                    continue
+                layer = path_shape.layer.getName()
+                if layer not in TRACK_PITCH:
+                    continue
+                segments += 1
+                add_wire(shape.getBox(), layer, length, xs, ys, step)
+    if not segments:
+        sys.exit("the database holds no routed signal wires")
+    worst = 0.0
+    for (column, row), usage in length.items():
+        share = max(total / step * TRACK_PITCH[layer] * dbu / step for layer, total in usage.items())
+        worst = max(worst, share)
+        level = min(1.0, share)
+        colour = tuple(int(low + (high - low) * level) for low, high in zip(USE_LOW, USE_HIGH))
+        fill(odb.Rect(xs[0] + column * step, ys[0] + row * step,
+                      xs[0] + (column + 1) * step, ys[0] + (row + 1) * step), colour)
+    print(f"wire segments {segments}, highest track share in a cell {worst:.2f}")
+
+
+if track_map:
+    draw_track_use()
+else:
+    draw_density()
 
 # ==== Macros ==================================================================
 
