@@ -6,14 +6,16 @@ include = "signoff/emporia_wvd.limits.toml"
 design  = "design.json"
 patience = 4
 
-# A database of an earlier stage can be judged with -D database=PATH
+# A database of an earlier stage can be judged with -D database=PATH, and a
+# flow run in another build folder with -D flow=FOLDER -D database=FOLDER/final.odb
 [vars]
+flow     = "build/flow"
 database = "build/flow/final.odb"
 
 [files]
-synth = "build/flow/synth.v"
+synth = "$flow/synth.v"
 odb   = "$database"
-gds   = "build/flow/final.gds"
+gds   = "$flow/final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -38,6 +40,18 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The RTL declares the scan ports, but the flops become scan flops and the
+# chains are stitched only after placement
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after placement"
 
 # ---------------------------------------------------------------------------
 # Timing cases
