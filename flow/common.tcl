@@ -132,7 +132,9 @@ proc report_timing_summary {stage} {
 
 # ==== Read capture registers ==================================================
 
-# Registers fed by an SRAM's dout1, directly or through buffers and one mux
+# Registers fed by an SRAM's dout1, directly or through buffers and one mux.
+# A long wire from a macro can carry several repair buffers, so the search
+# goes eight cells deep.
 proc capture_registers {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -140,7 +142,7 @@ proc capture_registers {block} {
         foreach iterm [$inst getITerms] {
             if {![string match dout1* [[$iterm getMTerm] getName]]} continue
             set nets [list [$iterm getNet]]
-            for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+            for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
                 set next {}
                 foreach net $nets {
                     if {$net eq "NULL"} continue
