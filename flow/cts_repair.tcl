@@ -20,7 +20,9 @@ estimate_parasitics -placement
 set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+# Extraction after routing took 0.14 ns of fast-corner hold slack from
+# the placement estimate in the first routed run, hence the 0.2 ns margin
+repair_timing -hold -hold_margin 0.2
 
 # ==== Legalization ============================================================
 
