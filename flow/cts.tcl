@@ -68,7 +68,7 @@ foreach iterm [$trunk_net getITerms] {
 
 # A second clock_tree_synthesis in one session stops in characterization
 # (CTS-0065), so the branch is built here. It leaves the port ahead of the
-# main tree, with a leaf for each half of a macro's sinks, a buffer for each
+# main tree, with six leaves for each macro's sinks, a buffer for each
 # pair of neighbouring macros and one root, which keeps it shorter than the
 # core tree.
 proc drive_sinks {block master name sinks {location {}}} {
@@ -126,18 +126,27 @@ foreach iterm $group_pins {
     dict lappend sinks_of $nearest $iterm
 }
 
+# Two leaves a macro, each spanning half of its 683 um edge, gave clock-pin
+# slews of up to 0.50 ns at tt, so each macro's sinks are cut into six leaves
+# of about 110 um
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
+set leaf_count  6
 set leaves {}
 foreach macro $macros {
     set name [$macro getName]
     set sinks [lsort -command {apply {{a b} {
         expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
     }}} [dict get $sinks_of $name]]
-    set half [expr {[llength $sinks] / 2}]
     set base [string map {.u_sram ""} $name]
-    set first [drive_sinks $block $leaf_buffer ${base}_clock_leaf_0 [lrange $sinks 0 $half-1]]
-    set second [drive_sinks $block $leaf_buffer ${base}_clock_leaf_1 [lrange $sinks $half end]]
-    lappend leaves [list [$first findITerm A] [$second findITerm A]]
+    set inputs {}
+    set count [expr {min($leaf_count, [llength $sinks])}]
+    for {set leaf 0} {$leaf < $count} {incr leaf} {
+        set first [expr {$leaf * [llength $sinks] / $count}]
+        set last  [expr {($leaf + 1) * [llength $sinks] / $count - 1}]
+        set buffer [drive_sinks $block $leaf_buffer ${base}_clock_leaf_$leaf [lrange $sinks $first $last]]
+        lappend inputs [$buffer findITerm A]
+    }
+    lappend leaves $inputs
 }
 
 set pair_inputs {}
