@@ -32,6 +32,26 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
     error "global route overflow"
 }
 
+# ==== Repair on routed estimates ==============================================
+
+# Routed wires are longer than the placement estimate, and the first routed
+# run had 7,703 slew and 216 capacitance misses at ss, among them SRAM dout1
+# pins at 110 fF against their 27.6 fF limit, so design and timing are
+# repaired again on the global routes
+estimate_parasitics -global_routing
+set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.2
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
+
 # ==== Antennas ================================================================
 
 # Diodes are legalized with the tie cells' padding in force
