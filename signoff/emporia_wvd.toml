@@ -2,7 +2,9 @@
 # emporia_wvd.toml: sign-off configuration of the block
 # ===========================================================================
 
-include = "signoff/emporia_wvd.limits.toml"
+# The power table holds the supply feed points and the SRAM power setting, and
+# is written by make power-sources
+include = ["signoff/emporia_wvd.limits.toml", "signoff/emporia_wvd.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -57,6 +59,10 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Timing cases
 # ---------------------------------------------------------------------------
 
+[[timing.offset]]
+name   = ["bb_read_data*", "lb0_read_data*", "lb1_read_data*", "ob0_read_data*", "ob1_read_data*"]
+reason = "the read capture registers are clocked with their SRAM about 1 ns ahead of the core flops by the skew schedule, and they close the clk_core scan chains, so they launch scan_out"
+
 [[timing.macro_pin]]
 name   = ["u_*.u_sram/addr0[*]", "u_*.u_sram/addr1[*]", "u_*.u_sram/wmask0[*]"]
 reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell drives; the SDC holds them to 0.75 ns"
@@ -86,10 +92,12 @@ driver   = "sky130_fd_sc_hd__buf_2"
 load_ff  = 10
 
 [[timing.port]]
-name     = "scan_*"
-modes    = ["func"]
-driver   = "sky130_fd_sc_hd__buf_2"
-load_ff  = 10
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sky130_fd_sc_hd__buf_2"
+load_ff   = 10
 
 [[timing.port]]
 name     = "test_mode"
