@@ -126,23 +126,23 @@ signoff-ci: $(SRAM_LEF)
 early: ci-flow $(SRAM_LEF)
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/ci/place.odb --out build/signoff/early -j 8
 
-# The SRAM Liberty gives each macro 4.50 to 4.57 mW on the bench's workload at
-# 81 MHz, almost all of it clock-pin internal power, so the sign-off power
-# adds -1.54 mW to each macro to hold it at 3 mW
-SRAM_MACRO_MW ?= -1.54
-
+# Supply feed points for the IR run, one at each end of every met5 strap
 power-sources: $(FLOW_BUILD)/final.odb
-	$(OPENROAD_PY) scripts/power_sources.py $< signoff/emporia_wvd.power.toml $(SRAM_MACRO_MW)
+	$(OPENROAD_PY) scripts/power_sources.py $< signoff/emporia_wvd.power.toml
 
 # ==== Own checks on a netlist =================================================
 
 NETLIST   ?= $(FLOW_BUILD)/final.v
 CELL_SIM  := $(PDK_LIBS)/sky130_fd_sc_hd/verilog
 SIM_BUILD := $(FLOW_BUILD)/sim
+# Each cell takes one time step. With no delay, flops behind a deeper branch
+# of the clock tree took the data launched on the same edge, and the first
+# routed netlist lost 936 of 6,931 bits in the scan flush.
+CELL_DELAY := -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 four-state: $(NETLIST)
 	@mkdir -p $(SIM_BUILD)
-	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $(SIM_BUILD)/four_state -s four_state_tb \
+	iverilog -g2012 $(CELL_DELAY) -o $(SIM_BUILD)/four_state -s four_state_tb \
 	    tests/four_state/four_state_tb.v tests/four_state/sram_model.v \
 	    $(CELL_SIM)/primitives.v $(CELL_SIM)/sky130_fd_sc_hd.v $(NETLIST) 2> $(SIM_BUILD)/four_state.build.log
 	vvp -n $(SIM_BUILD)/four_state $(SIM_ARGS) | tee $(SIM_BUILD)/four_state.log
@@ -153,7 +153,7 @@ CHAIN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.txt
 scan-flush: $(NETLIST) $(CHAIN_REPORT)
 	@mkdir -p $(SIM_BUILD)
 	awk '/^chain/ {printf "%x\n", $$4 + $(LENGTH_ERROR)}' $(CHAIN_REPORT) > $(SIM_BUILD)/chain_lengths.hex
-	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -o $(SIM_BUILD)/scan_flush -s scan_flush_tb \
+	iverilog -g2012 $(CELL_DELAY) -o $(SIM_BUILD)/scan_flush -s scan_flush_tb \
 	    tests/scan_flush/scan_flush_tb.v tests/four_state/sram_model.v \
 	    $(CELL_SIM)/primitives.v $(CELL_SIM)/sky130_fd_sc_hd.v $(NETLIST) 2> $(SIM_BUILD)/scan_flush.build.log
 	cd $(SIM_BUILD) && vvp -n scan_flush | tee scan_flush.log
