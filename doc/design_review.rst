@@ -135,8 +135,10 @@ Table 1. Plan review
      - The sign-off power adds its macro figure to the SRAM Liberty's own
        power, so a plain 3 mW setting gives 7.5 mW per macro.
      - minor
-     - The IR run states how each macro is held to 3 mW.
-     - static IR-drop run (not built yet)
+     - The IR run adds no macro figure. signoff accepts none below zero,
+       so each macro runs at its Liberty power on the bench workload (4.50
+       to 4.57 mW), which bounds the drop at 3 mW from above.
+     - signoff ir, fed at the met5 strap ends (runs/routed.rst)
 
 Second review
 =============
