@@ -70,6 +70,24 @@ Table 1. Runs
      - -
      - -
      - 1 crossing fault found and fixed in the RTL
+   * - ``routed_1``
+     - ``9493e1e``
+     - GDS and the whole sign-off
+     - -0.355
+     - -6.822
+     - -0.038
+     - 0
+     - 85
+     - 22 checks passed, 8 failed, 46.93% of the L-shaped core
+   * - ``routed_2``
+     - ``87653cd``
+     - GDS and the whole sign-off
+     - -0.393
+     - -10.779
+     - +0.096
+     - 0
+     - 85
+     - 24 checks passed, 5 failed, 47.11% of the L-shaped core
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
-``placement.rst``, ``clock_tree.rst``, ``crossings.rst``.
+``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``.
