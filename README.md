@@ -9,45 +9,57 @@ and reports status. The block is one level, `emporia_wvd`, in sky130hd at
 81 MHz (`clk_core`), with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros on
 an L-shaped outline.
 
-![Placed design](runs/placed.png)
+![Routed design, met1 to met5](runs/layout.png)
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes
-its testbench, coverage and mutation checks in CI. The flow reaches a placed
-database on the L-shaped floorplan, and a first back-end pass has stitched
-the scan chains, built the clock trees with the skew schedule and routed
-globally with no overflow. The structure and crossing checks on that
-database found one crossing fault (BUSY formed by logic ahead of its
-synchronizer), which is fixed in the RTL. Detailed routing, GDS and the whole
-sign-off run have not completed yet. RTL freeze has not been declared. Open items are
-listed in `signoff/pending`.
+The design is not signed off. The flow runs from the RTL to GDS, and the
+whole sign-off has run on the result in both modes and at every corner: 24
+checks passed, and rtl, drc, slack, clocks and electrical failed. Each check
+that still fails is listed with its figure in `signoff/pending`, and
+`runs/routed.rst` records the run, its worst paths and what comes next.
 
-Table 1 gives the targets against the measured results. Each figure names
-the run that made it; `runs/runs.rst` gives the commit of each run, and
-figures from before extraction are estimates.
+The RTL is frozen. The frozen netlist has 51,360 cells (51,352 standard cells
+and the 8 macros) and 471,296 um2 of standard cells (530,453 um2 once the
+flops are scan flops). At 46% starting utilization it gives this outline:
+
+| figure | value |
+|---|---|
+| die | 3,243.00 x 2,317.44 um |
+| notch (upper right, cut from the die) | from x = 2,107.95 um and y = 1,274.59 um to the die corner |
+| L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,534 um2) |
+
+Table 1 gives the targets against the measured results of the last run,
+`routed_2` (see `runs/runs.rst` for its commit). Figures that rest on the
+typical-only SRAM views, power and IR drop among them, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `bench` |
-| placed setup slack at ss | -0.62 ns or better (5% of the period) | +0.553 ns | `placement` |
-| setup at ss after global route (estimate) | 0 or better | +0.455 ns | `clock_tree` |
-| hold at ff after global route (estimate) | 0 or better | +0.074 ns | `clock_tree` |
-| `clk_core` insertion delay at ss (estimate) | 3.5 ns or less | 3.202 ns | `clock_tree` |
-| skew within a scheduled group at ss (estimate) | 0.6 ns or less | 0.403 ns | `clock_tree` |
-| SRAM group offset, ss / tt / ff (estimate) | plan +-0.15 ns | -0.921 / -0.505 / -0.344 ns | `clock_tree` |
-| hold buffers | under 8% of cell area | 0.5% | `clock_tree` |
-| static IR drop per rail | 3% or less | not measured | |
-| setup and hold, extracted, every mode | 0 or better | not measured | |
+| setup, func, ss, extracted | 0 or better | -0.372 ns (`clk_mem` port path; `clk_core` +0.478 ns) | `routed_2` |
+| recovery, func, ss | 0 or better | -0.393 ns (core reset tree) | `routed_2` |
+| hold, func and shift, ff | 0 or better | +0.096 ns | `routed_2` |
+| setup, shift, ss | 0 or better | +0.241 ns | `routed_2` |
+| slew and capacitance limits | none over | 7,206 slew and 140 capacitance pins over at ss | `routed_2` |
+| `clk_core` insertion delay, ss | 3.5 ns or less | 2.361 ns | `routed_2` |
+| skew within a scheduled group, ss | 0.6 ns or less | 0.183 ns | `routed_2` |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.932 / -0.522 / -0.356 ns | `routed_2` |
+| clock-pin slew, tt | 150 ps or less | 381.7 ps (31 SRAM-branch pins over) | `routed_2` |
+| hold buffers | under 8% of cell area | 2.2% | `routed_2` |
+| static IR drop per rail (estimate) | 3% or less | 0.76% VPWR, 0.72% VGND | `routed_2` |
+| DRC (KLayout deck) | no marker | 85 markers: 84 met4 off-grid vertices at the notch corner, 1 npc.2 | `routed_2` |
+| LVS (SRAMs as black boxes) | clean | clean | `routed_2` |
 | coverage, lines and branches | 90% or more | 98.5% and 98.5% | `bench` |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 16 of 20 | `mutants` |
-| utilization of the L-shaped core | 46% at the floorplan | 45.96% | `placement` |
+| utilization of the L-shaped core | 46% at the floorplan | 47.11% routed | `routed_2` |
+| scan flush, every chain | no bit lost | 6,931 bits on 8 chains | `routed_2` |
+| four-state reset simulation | no control output unknown | scan_out[0..6] unknown | `routed_2` |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-together with Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
-Python 3 with numpy and pytest, and the sky130A kit in `$PDK_ROOT`.
+together with Yosys (with `read_slang`), OpenROAD, KLayout, Verilator, Icarus
+Verilog, Python 3 with numpy and pytest, and the sky130A kit in `$PDK_ROOT`.
 
 ## Test command
 
@@ -60,6 +72,24 @@ against a fresh regeneration, runs `signoff` on the lock, design, bench,
 coverage and mutation checks, and takes the flow through global placement
 with the floorplan check and `signoff --early` on the placed database.
 
+## Flow and sign-off
+
+`make signoff` (outside CI, about three hours on 15 cores) builds every stage
+from synthesis to GDS, runs `signoff run signoff/emporia_wvd.toml` in both
+modes and at every corner, then the project's own checks on the final
+database: the floorplan rules and the utilization of the L-shape
+(`scripts/check_floorplan.py`), the clock targets at ss, tt and ff
+(`scripts/clock_targets.tcl`), the SRAM paths with scaled views
+(`scripts/sram_timing.tcl`), a four-state reset simulation and a scan flush
+through every chain of the final netlist (Icarus). Each stage saves its
+database in `build/flow` and reruns only when the content of its inputs
+changes. `make views` writes the hand-off views (GDS, abstract LEF, a
+Liberty model at ss and at ff, netlist, SPEF, SDC) to `build/flow/views`.
+The abstract gives the bounding rectangle of the L-shape, with obstructions
+only where the block has metal.
+
+The design is one level, so there is no flat timing across a hierarchy.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -70,9 +100,7 @@ with the floorplan check and `signoff --early` on the placed database.
 | `tests/` | model self-tests, generated test cases, check fault tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
-
-The design is one level, so there is no flat timing across a hierarchy.
