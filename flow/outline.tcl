@@ -38,10 +38,12 @@ proc derive_outline {cell_area macro_area tap_share site_width row_height} {
     set width  [expr {ceil($width / $site_width) * $site_width}]
     set height [expr {ceil($height / $row_height) * $row_height}]
 
+    # Notch edges on a 10 nm grid, since the blockage cuts the straps there
+    # and 1274.592 um put 84 met4 vertices off the 5 nm manufacturing grid
     return [dict create \
         core_area   $core_area \
         width       $width \
         height      $height \
-        notch_x     [expr {$width - $nx * $width}] \
-        notch_y     [expr {$height - $ny * $height}]]
+        notch_x     [format %.2f [expr {$width - $nx * $width}]] \
+        notch_y     [format %.2f [expr {$height - $ny * $height}]]]
 }

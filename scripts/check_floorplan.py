@@ -82,8 +82,8 @@ class Floorplan:
         self.core = Box.of(self.block.getCoreArea(), self.dbu)
         width = self.die.x_max - self.die.x_min
         height = self.die.y_max - self.die.y_min
-        notch_x = self.die.x_max - settings.number("notch_width_ratio") * width
-        notch_y = self.die.y_max - settings.number("notch_height_ratio") * height
+        notch_x = float(f'{self.die.x_max - settings.number("notch_width_ratio") * width:.2f}')
+        notch_y = float(f'{self.die.y_max - settings.number("notch_height_ratio") * height:.2f}')
         keepout = settings.number("notch_keepout")
         self.notch = Box(notch_x, notch_y, self.die.x_max, self.die.y_max)
         self.blocked = Box(notch_x - keepout, notch_y - keepout, self.die.x_max, self.die.y_max)
