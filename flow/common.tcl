@@ -38,6 +38,13 @@ proc apply_dont_use {} {
     }
 }
 
+# Padding is held by the placer, not the database, so it is set before each
+# legalization
+proc pad_npc_cells {} {
+    global npc_padded_cells
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+}
+
 # ==== Constraints =============================================================
 
 # A warning while the SDC is read (an object that matches nothing, say) stops

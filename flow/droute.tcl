@@ -19,7 +19,7 @@ detailed_route {*}$route_arguments
 
 # Rerouted long nets can break the antenna rule again after the repair at
 # global route, so diodes are added and the changed nets routed again
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

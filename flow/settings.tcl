@@ -15,6 +15,10 @@ set site            unithd
 set tap_master      sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell        {sky130_fd_sc_hd__conb_1 HI LO}
 set buffer_cell     {sky130_fd_sc_hd__buf_2 A X}
+# Abutting some neighbours, these cells break npc.2, so they are padded by a
+# site on each side: conb_1 by kit experience, and2_0 beside o21ai_0 in the
+# first two routed runs
+set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set dont_use_cells  {
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*

@@ -48,7 +48,7 @@ report_checks -path_delay min -group_path_count 20 -format end > $reports/shift_
 # The shift path from rst_mem_n to s_axis_tready passes straight through the
 # block and lost 0.6 ns to routing in the first routed run, so setup is
 # repaired with a margin
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 repair_timing -setup -setup_margin 1.0 -repair_tns 100
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
