@@ -10,6 +10,8 @@ read_constraints
 set_wire_parasitics
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_out_gate sky130_fd_sc_hd__and2_1
 
 # ==== Clock domains ===========================================================
 
@@ -154,7 +156,18 @@ dict for {chain entry} $chain_list {
             odb::dbNet_destroy $tie_net
         }
     }
-    $buffer_input connect $previous
+
+    # The chain ends on a read capture register, which has no reset, so
+    # scan_out is gated with scan_en to be known after reset in functional
+    # mode
+    set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] scan_out_${chain}_gate]
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    set gated [odb::dbNet_create $block scan_out_${chain}_gated]
+    [$gate findITerm X] connect $gated
+    $buffer_input connect $gated
 }
 
 # ==== Input buffers ===========================================================
@@ -194,7 +207,7 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 detailed_placement
 check_placement -verbose -report_file_name $reports/stitch_placement.rpt
 
