@@ -43,7 +43,7 @@ foreach iterm $group_pins {
 set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set root_buffer   sky130_fd_sc_hd__clkbuf_16
 
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
     -sink_clustering_enable -apply_ndr none
 
@@ -68,16 +68,16 @@ foreach iterm [$trunk_net getITerms] {
 
 # A second clock_tree_synthesis in one session stops in characterization
 # (CTS-0065), so the branch is built here. It leaves the port ahead of the
-# main tree, with six leaves for each macro's sinks, a buffer for each
-# pair of neighbouring macros and one root, which keeps it shorter than the
-# core tree.
+# main tree, with a leaf for each macro clock pin and six for the capture
+# registers, a buffer for each pair of neighbouring macros and one root,
+# which keeps it shorter than the core tree.
 proc drive_sinks {block master name sinks {location {}}} {
     set sum_x 0
     set sum_y 0
     foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
+        set box [$iterm getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         $iterm disconnect
     }
     set count [llength $sinks]
@@ -127,18 +127,33 @@ foreach iterm $group_pins {
 }
 
 # Two leaves a macro, each spanning half of its 683 um edge, gave clock-pin
-# slews of up to 0.50 ns at tt, so each macro's sinks are cut into six leaves
-# of about 110 um
+# slews of up to 0.50 ns at tt, so the capture registers are cut into six
+# leaves of about 110 um. The macro's own pins had shared a leaf with
+# registers up to 477 um away, which left 31 pins over the slew limit in the
+# second routed run, so each pin gets a leaf of its own.
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set leaf_count  6
 set leaves {}
 foreach macro $macros {
     set name [$macro getName]
+    set macro_sinks {}
+    set register_sinks {}
+    foreach iterm [dict get $sinks_of $name] {
+        if {[$iterm getInst] eq $macro} {
+            lappend macro_sinks $iterm
+        } else {
+            lappend register_sinks $iterm
+        }
+    }
     set sinks [lsort -command {apply {{a b} {
         expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-    }}} [dict get $sinks_of $name]]
+    }}} $register_sinks]
     set base [string map {.u_sram ""} $name]
     set inputs {}
+    foreach iterm $macro_sinks {
+        set pin [[$iterm getMTerm] getName]
+        lappend inputs [[drive_sinks $block $leaf_buffer ${base}_clock_$pin [list $iterm]] findITerm A]
+    }
     set count [expr {min($leaf_count, [llength $sinks])}]
     for {set leaf 0} {$leaf < $count} {incr leaf} {
         set first [expr {$leaf * [llength $sinks] / $count}]

@@ -17,12 +17,12 @@ estimate_parasitics -placement
 
 # ==== Repair ==================================================================
 
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 repair_timing -setup -repair_tns 100
 estimate_parasitics -placement
 # Extraction after routing took 0.14 ns of fast-corner hold slack from
 # the placement estimate in the first routed run, hence the 0.2 ns margin
-repair_timing -hold -hold_margin 0.2
+repair_timing -hold -hold_margin 0.2 -setup_margin 0.3
 
 # ==== Legalization ============================================================
 

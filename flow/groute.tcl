@@ -39,7 +39,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 # pins at 110 fF against their 27.6 fF limit, so design and timing are
 # repaired again on the global routes
 estimate_parasitics -global_routing
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+pad_npc_cells
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -47,15 +47,19 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.2
+
+# Hold buffers on the m_axis_tready input took its setup slack from +0.70 to
+# -0.37 ns in the second routed run, so hold repair here keeps a setup margin
+# and leaves the last hold misses to the repair on extracted wires
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_timing.rpt
 
 # ==== Antennas ================================================================
 
-# Diodes are legalized with the tie cells' padding in force
-set_placement_padding -masters [lindex $tie_cell 0] -left 1 -right 1
+# Diodes are legalized with the npc.2 padding in force
+pad_npc_cells
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/groute_antennas.txt
 
