@@ -39,11 +39,22 @@ foreach parameter {NUM_WMASKS DATA_WIDTH ADDR_WIDTH RAM_DEPTH DELAY VERBOSE T_HO
 
 # ==== Generic synthesis =======================================================
 
+# Register arrays are mapped to flops first. The memory passes would widen
+# words that are written together into one word and rename their bits.
+yosys memory_collect
+yosys memory_map
+
+# Flops that repeat another stay apart until mapping, so that every RTL
+# register has a partner of its own name in the netlist.
+yosys setattr -set keep 1 {t:$*dff*} {t:$_*DFF*}
+
 yosys synth -top $top -flatten -booth -noabc -run :fine \
     -extra-map +/choices/kogge-stone.v
 yosys synth -top $top -flatten -booth -noabc -run fine: \
     -extra-map +/choices/kogge-stone.v
 yosys opt -purge
+yosys setattr -unset keep {t:$_*DFF*}
+yosys opt_clean -purge
 
 # Registers take the name of the signal they drive
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_DLATCH*}

@@ -133,9 +133,9 @@ reason = "no register has a one in read-data bits 29 and 31; samples are zero-ex
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_output_packer.u_output_fifo.read_binary[4]_reg", "u_output_packer.u_output_fifo.read_gray[*]_reg",
+from   = ["u_output_packer.u_output_fifo.read_gray[*]_reg",
           "u_output_packer.u_output_fifo.u_write_pointer_sync.data_in[*]_reg",
-          "u_stream_front_end.u_input_fifo.read_binary[3]_reg", "u_stream_front_end.u_input_fifo.read_gray[*]_reg",
+          "u_stream_front_end.u_input_fifo.read_gray[*]_reg",
           "u_stream_front_end.u_input_fifo.u_write_pointer_sync.data_in[*]_reg",
           "u_register_file.acknowledge_toggle[*]_reg", "u_register_file.request_toggle[*]_reg",
           "u_register_file.enable_reg", "core_busy_reg"]
