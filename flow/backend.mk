@@ -6,7 +6,7 @@
 KLAYOUT      := klayout -zz
 CLOCK_DB     ?= $(FLOW_BUILD)/cts_repair.odb
 
-.PHONY: stitch cts cts_repair shift_repair groute droute finish gds views clock-targets test-clock-targets
+.PHONY: stitch cts cts_repair shift_repair groute droute eco finish gds views clock-targets test-clock-targets
 
 # ==== Stage keys ==============================================================
 
@@ -22,7 +22,9 @@ $(FLOW_BUILD)/groute.key:     FORCE flow/groute.tcl $(FLOW_COMMON) $(SDC) $(FLOW
 	$(update_key)
 $(FLOW_BUILD)/droute.key:     FORCE flow/droute.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb
 	$(update_key)
-$(FLOW_BUILD)/final.key:      FORCE flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/droute.odb
+$(FLOW_BUILD)/eco.key:        FORCE flow/extract.tcl flow/eco.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/droute.odb
+	$(update_key)
+$(FLOW_BUILD)/final.key:      FORCE flow/finish.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/eco.odb
 	$(update_key)
 $(FLOW_BUILD)/gds.key:        FORCE flow/stream_gds.py $(FLOW_BUILD)/final.def
 	$(update_key)
@@ -32,6 +34,11 @@ $(FLOW_BUILD)/gds.key:        FORCE flow/stream_gds.py $(FLOW_BUILD)/final.def
 # The last stage is named for its output rather than its script
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.key
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
+# Extraction runs in a session of its own ahead of the repair
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.key
+	$(call run_stage,extract,$(OPENROAD) flow/extract.tcl)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 
@@ -45,6 +52,7 @@ cts_repair: $(FLOW_BUILD)/cts_repair.odb
 shift_repair: $(FLOW_BUILD)/shift_repair.odb
 groute:     $(FLOW_BUILD)/groute.odb
 droute:     $(FLOW_BUILD)/droute.odb
+eco:        $(FLOW_BUILD)/eco.odb
 finish:     $(FLOW_BUILD)/final.odb
 gds:        $(FLOW_BUILD)/final.gds
 

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-load_stage droute
+load_stage eco
 
 # ==== Fill ====================================================================
 

@@ -1,0 +1,19 @@
+# ------------------------------------------------------------------------------
+# extract.tcl
+# Parasitics of the routed database for repair
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+
+load_stage droute
+
+# Extraction rewrites the wires it reads, and the detailed router then stops
+# on them (DRT-1010, non-orthogonal wire), so it runs in a session of its own
+# and leaves the database unchanged. Max RC serves ss and min RC serves ff.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+define_process_corner -ext_model_index 0 X
+foreach {corner extraction} {ss max ff min} {
+    extract_parasitics -ext_model_file $rules.$extraction.calibre
+    write_spef $build/droute_$corner.spef
+}
+record_time extract
