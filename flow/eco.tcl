@@ -52,27 +52,31 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net on a new, resized or moved cell are routed again
-set changed {}
+# Changed nets get new guides. Every signal wire is then removed and the
+# whole design routed again from its guides, because routing only the
+# changed nets between the kept wires stopped on pins of resized cells that
+# those wires covered (DRT-1231). Wires removed ahead of the incremental
+# global route would mark every net for rerouting.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
     }
 }
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
 set wires 0
-dict for {name net} $changed {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr wires
     }
 }
-puts "eco: [dict size $changed] nets changed, $wires wires removed"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: $changed cells new, resized or moved, $wires wires removed"
 
 # ==== Detailed route ==========================================================
 
