@@ -107,10 +107,11 @@ Repair of the routed database
 
 A hold repair on the routed database with extracted parasitics put in 44
 hold buffers, but its detailed routing stopped on DRT-1010 (a non-orthogonal
-wire) on 68 nets that the repair had not touched. The router misreads its
-own wires once they are read back from the database, so the repair was
-moved ahead of routing (a 0.2 ns hold margin after the tree and again after
-global routing) and the stage was not kept.
+wire) on 68 nets that the repair had not touched. The repair was moved
+ahead of routing (a 0.2 ns hold margin after the tree and again after global
+routing) and the stage was not kept. The third run found the cause:
+extraction in the same session rewrites the wires that it reads, and the
+router then refuses them.
 
 Second routed run
 =================

@@ -74,16 +74,18 @@ with the floorplan check and `signoff --early` on the placed database.
 
 ## Flow and sign-off
 
-`make signoff` (outside CI, about three hours on 15 cores) builds every stage
+`make signoff` (outside CI, about four hours on 15 cores) builds every stage
 from synthesis to GDS, runs `signoff run signoff/emporia_wvd.toml` in both
 modes and at every corner, then the project's own checks on the final
 database: the floorplan rules and the utilization of the L-shape
 (`scripts/check_floorplan.py`), the clock targets at ss, tt and ff
 (`scripts/clock_targets.tcl`), the SRAM paths with scaled views
 (`scripts/sram_timing.tcl`), a four-state reset simulation and a scan flush
-through every chain of the final netlist (Icarus). Each stage saves its
-database in `build/flow` and reruns only when the content of its inputs
-changes. `make views` writes the hand-off views (GDS, abstract LEF, a
+through every chain of the final netlist (Icarus). After detailed routing,
+the eco stage extracts the routed database, repairs slew, capacitance, setup
+and hold on the extracted parasitics, and routes the design again from its
+global routes. Each stage saves its database in `build/flow` and reruns only
+when the content of its inputs changes. `make views` writes the hand-off views (GDS, abstract LEF, a
 Liberty model at ss and at ff, netlist, SPEF, SDC) to `build/flow/views`.
 The abstract gives the bounding rectangle of the L-shape, with obstructions
 only where the block has metal.
