@@ -141,7 +141,8 @@ proc report_timing_summary {stage} {
 
 # Registers fed by an SRAM's dout1, directly or through buffers and one mux.
 # A long wire from a macro can carry several repair buffers, so the search
-# goes eight cells deep.
+# goes eight cells deep. Repair on extracted wires also buffers with delay
+# cells, which hid 7 registers from the search in the third routed run.
 proc capture_registers {block} {
     set found {}
     foreach inst [$block getInsts] {
@@ -159,7 +160,7 @@ proc capture_registers {block} {
                         set master [[$cell getMaster] getName]
                         if {[$cell findITerm CLK] ne "NULL"} {
                             if {[[$load getMTerm] getName] eq "D"} { dict set found [$cell getName] 1 }
-                        } elseif {[regexp {__(buf|clkbuf|mux2)_} $master]} {
+                        } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|mux2)_} $master]} {
                             lappend next [[$cell findITerm X] getNet]
                         }
                     }
