@@ -58,7 +58,7 @@ if {$routed} {
 # ==== Groups ==================================================================
 
 # Capture registers are the flops fed by an SRAM's dout1, directly or through
-# buffers and one mux, each listed under its macro
+# buffers, delay cells and one mux, each listed under its macro
 set capture_of {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
                         if {[[$load getMTerm] getName] eq "D"} {
                             dict lappend capture_of $macro [string map {\\ ""} [$cell getName]/CLK]
                         }
-                    } elseif {[regexp {__(buf|clkbuf|mux2)_} [[$cell getMaster] getName]]} {
+                    } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|mux2)_} [[$cell getMaster] getName]]} {
                         lappend next [[$cell findITerm X] getNet]
                     }
                 }
