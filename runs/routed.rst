@@ -6,8 +6,8 @@
 Run record: first routed passes
 =====================================
 
-Two flow runs took the frozen RTL from synthesis to GDS, and the whole
-sign-off ran on each. Both ran at 8 threads, with detailed routing at 12.
+Three flow runs took the frozen RTL from synthesis to GDS, and the whole
+sign-off ran on each. All ran at 8 threads, with detailed routing at 12.
 The first (``routed_1``) used the scripts of commit ``9493e1e``. The second
 (``routed_2``) restarted from the scan-stitched database of the first with
 the scripts of commit ``87653cd``, since nothing before stitching
@@ -188,21 +188,162 @@ every gate-level bench run passed. Its cause is not found yet. The drc
 markers are the 84 off-grid met4 vertices at the notch corner and one npc.2
 marker, as in the first run.
 
+Third routed run
+================
+
+The third run (``routed_3``) was one ``make signoff`` from an empty build
+folder in a fresh checkout of commit ``00c7ca9``. It started at 16:24 and
+reached the sign-off run at 20:15. ``flow/eco.tcl`` was replaced in that
+checkout by the version of commit ``4756624`` while the first detailed
+route ran, before make reached the eco stage, because a trial of the stage
+on the second run's database had stopped on DRT-1231. The run changed these
+things, each from a figure of the second run:
+
+- Synthesis maps register arrays to flops first and keeps every flop until
+  mapping, so that no RTL register is merged into another or renamed. The
+  netlist has 51,191 cells and 9,484 flops, 31 more than before.
+- The eco stage repairs design, setup and hold on parasitics extracted from
+  the routed database, in a session apart from the extraction, and routes
+  the design again from its global routes.
+- Each SRAM clock pin has a leaf buffer of its own.
+- Hold repair keeps 0.3 ns of setup margin after the tree and on the global
+  routes, where its margin is now 0.1 ns.
+- The notch edges lie on a 10 nm grid, and and2_0 is padded against npc.2
+  like conb_1.
+- scan_out is gated with scan_en.
+
+Table 4 gives the stage times, at 8 threads with both detailed routes at 12.
+
+Table 4. Stage times, routed_3
+
+==================  ========
+stage               time s
+==================  ========
+synthesis           145
+placement           1,217
+tree and repairs    476
+global route        531
+detailed route      5,318
+extraction          100
+eco                 5,765
+finish and GDS      about 140
+==================  ========
+
+Global routing had no overflow, and its repair resized 228 cells for 325
+slew and 51 capacitance misses. Hold repair after the tree put in 1,277
+buffers, and global routing found no hold miss. The first detailed route
+reached zero violations and needed two rounds of antenna repair.
+
+The eco stage read 7,598 slew and capacitance violations at ss on the
+extracted wires, against 325 slew misses seen on the global routes. Its
+repair resized 1,743 cells and added 58 buffers for 1,971 slew, 115
+capacitance and 14 fanout misses, and took the worst setup slack (the
+recovery path of the core reset) from -0.577 to +0.055 ns. It found no hold
+miss at its 0.05 ns margin. 1,803 cells were new, resized or moved. The
+second detailed route started from 37,447 violations, ended with none, and
+two rounds of antenna repair added 188 diodes. Signal wire was 2.64 m: 922 mm
+on met1, 897 mm on met2, 703 mm on met3 and 115 mm on met4. The flow's own
+timing of the final database (extraction with the calibre rules) gave +0.959
+ns of setup at ss and -0.075 ns of hold at ff (-2.217 ns in all). The
+routes of the second pass differ from those that the hold repair saw.
+
+The project's own checks on the final database all passed. Their scripts
+were run by hand on the database beside the sign-off run, with the capture
+search of commit ``ceccee5``: the eco repair had buffered seven SRAM
+read-data nets with ``clkdlybuf4s15_1``, and the first clock-target run
+stopped on its count guard at 249 of 256 capture registers. The own
+checks that ``make signoff`` ran after the sign-off used the checkout's
+older search, so its clock-target step stopped the same way.
+
+- check_floorplan.py: 9 rules passed, 47.21% of the L-shaped core.
+- clock_targets.tcl: met at ss, tt and ff (Table 5).
+- sram_timing.tcl (scaled views, estimates): +3.034 ns out of the macros at
+  ss, +0.601 ns of hold into them at ff.
+- four-state simulation: passed, no control output unknown in 200 pclk
+  cycles after reset.
+- scan flush: passed, 6,900 bits checked on the 8 chains.
+
+Table 5. ``clk_core`` tree, routed_3
+
+=======================  =========  =========  =========  ============
+figure                   ss         tt         ff         limit
+=======================  =========  =========  =========  ============
+insertion delay          2.375      1.342      0.921      3.5 ns
+SRAM group offset        -1.132     -0.629     -0.427     plan +-0.15
+core group skew          0.184      0.132      0.102      0.6 ns
+SRAM group skew          0.072      0.046      0.032      0.6 ns
+hold buffers             2.1%       2.1%       2.1%       8%
+=======================  =========  =========  =========  ============
+
+Figure 2 shows the track use of the final database.
+
+.. figure:: routed_3_tracks.png
+
+   Figure 2. Track use of the third routed database
+
+Table 6 gives the worst path of each class in the sign-off's timing, with
+its own extraction and derates.
+
+Table 6. Worst paths, routed_3
+
+============  ======  =========  =================================================================
+class         corner  slack ns   path
+============  ======  =========  =================================================================
+clk_mem       ss      +0.042     ``m_axis_tready`` to ``m_axis_tdata[48]_reg``
+clk_core      ss      +0.490
+pclk          ss      +0.675
+recovery      ss      +1.082     core reset to ``g_decoder[1].u_band_decoder.buffer_read_pointer``
+hold          ff      +0.087     ``decoder_write_data[109]_reg`` to ``bb_write_data[45]_reg``
+shift setup   ss      +0.457
+============  ======  =========  =================================================================
+
+Table 7 compares the second and third runs.
+
+Table 7. Routed runs compared (ns unless stated)
+
+==============================  ============  ============
+figure                          ``routed_2``  ``routed_3``
+==============================  ============  ============
+setup, clk_mem, ss              -0.372        +0.042
+recovery, ss                    -0.393        +1.082
+hold, ff, func and shift        +0.096        +0.087
+slew misses at ss (pins)        7,206         1,407
+capacitance misses at ss        140           92
+clock-pin slew at tt            381.7 ps      156.38 ps
+clock-pin slew misses           31            4
+rtl, registers differing        2,429         0
+four-state simulation           failed        passed
+==============================  ============  ============
+
+The whole sign-off ran within ``make signoff``. It took 3,579 s in the DRC deck and ended
+in FAIL with 23 checks passed, electrical and clocks open, and record
+failed (setup slack moved from the -0.393 ns that was recorded for
+``routed_2``). Each is listed with its figure in ``signoff/pending``. The slack check
+failed only on its two pending rows, which no longer had a miss under them
+and were removed. The rtl check and the drc check failed the same way: rtl
+found no difference, and the DRC deck found no marker.
+The lock check was not applicable in the fresh checkout, which has no lock
+beside it. Static IR drop was 13.7 mV (0.76%) on VPWR and 12.9 mV (0.72%)
+on VGND, and total power on the bench workload was 102.2 mW (estimates).
+
 What to fix first
 =================
 
-The misses of the second run, in the order they should be taken:
+The misses of the third run, in the order they should be taken:
 
-1. Electrical limits. Placement, tree and global-route estimates sit well
-   below the extracted wire loads: repair on the global routes saw 331 slew
-   misses where extraction shows 7,206. Layer resistance and capacitance for
-   the estimates should be set from the calibre rules (``set_layer_rc``),
-   and the SRAM read data buffered at the macro pins.
-2. The core reset tree (recovery, -0.393 ns). It needs a buffered tree of
-   its own after the clock tree, since timing repair does not act on it.
-3. The ``m_axis_tready`` fan-out into the output registers (-0.372 ns).
-4. The SRAM clock leaves that still exceed 150 ps at tt, and the notch
-   corner, which must be put on the 5 nm grid in ``outline.tcl`` and in
-   ``check_floorplan.py`` together.
-5. scan_out in functional mode: gate it with ``scan_en``, or end the chains
-   on registers with a reset, so that no output is unknown after reset.
+1. Electrical limits. The eco repair had parasitics only for the nets that
+   existed before it, and none for the nets it made (EST-0027), so some of
+   its buffers drive long wires that it never saw. The worst pin,
+   ``u_bb2.u_sram/din0[31]`` at 5.959 ns, lies behind ``load_slew9920``, a
+   ``clkbuf_1`` that the repair added. The changed nets need global-route
+   estimates before the repair judges them, or a second round of extraction
+   and repair after the second route. Setting the layer resistance and
+   capacitance of the estimates from the calibre rules (``set_layer_rc``)
+   would leave less to the eco stage.
+2. Clock-pin slew at tt: 4 pins of 9,484 over 150 ps, worst 156.38 ps.
+3. Hold after the second route. The eco stage repairs hold on the wires of
+   the first route, and the flow's own timing of the final database shows
+   -0.075 ns at ff. The sign-off's slack check passed, but the margin is
+   thin.
+4. Run time. The eco stage routes the whole design a second time, which
+   took 5,765 s.

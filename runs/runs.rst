@@ -89,5 +89,15 @@ Table 1. Runs
      - 85
      - 24 checks passed, 5 failed, 47.11% of the L-shaped core
 
+   * - ``routed_3``
+     - ``00c7ca9``, eco stage of ``4756624``
+     - GDS and the whole sign-off, one ``make signoff``
+     - +0.042
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 23 checks passed, 2 open, record failed, 47.21% of the L-shaped core
+
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``.

@@ -13,47 +13,50 @@ an L-shaped outline.
 
 ## Status
 
-The design is not signed off. The flow runs from the RTL to GDS, and the
-whole sign-off has run on the result in both modes and at every corner: 24
-checks passed, and rtl, drc, slack, clocks and electrical failed. Each check
-that still fails is listed with its figure in `signoff/pending`, and
-`runs/routed.rst` records the run, its worst paths and what comes next.
+The design is not signed off. One `make signoff` from an empty build folder
+ran every stage from the RTL to GDS and the whole sign-off in both modes and
+at every corner (run `routed_3`). 23 checks passed, among them rtl, equiv, drc, lvs and slack. Electrical and clocks stayed open, and record failed because the figures moved since the last recorded run. The rtl, drc and slack checks failed only on pending rows that had no miss left under them, and those rows are now removed. Each check that still fails is
+listed with its figure in `signoff/pending`, and `runs/routed.rst` records
+the run, its worst paths and what comes next.
 
-The RTL is frozen. The frozen netlist has 51,360 cells (51,352 standard cells
-and the 8 macros) and 471,296 um2 of standard cells (530,453 um2 once the
-flops are scan flops). At 46% starting utilization it gives this outline:
+The RTL is frozen. Since the third run, synthesis keeps every RTL register
+apart and named, so the frozen netlist has 51,191 cells (51,183 standard
+cells and the 8 macros) and 470,863 um2 of standard cells (530,214 um2 once
+the flops are scan flops). The outline, fixed at 46% starting utilization,
+is:
 
 | figure | value |
 |---|---|
 | die | 3,243.00 x 2,317.44 um |
 | notch (upper right, cut from the die) | from x = 2,107.95 um and y = 1,274.59 um to the die corner |
-| L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,534 um2) |
+| L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
-Table 1 gives the targets against the measured results of the last run,
-`routed_2` (see `runs/runs.rst` for its commit). Figures that rest on the
-typical-only SRAM views, power and IR drop among them, are estimates.
+Table 1 gives the targets against the measured results of run `routed_3`
+(see `runs/runs.rst` for its commit). Figures that rest on the typical-only
+SRAM views, power and IR drop among them, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `bench` |
-| setup, func, ss, extracted | 0 or better | -0.372 ns (`clk_mem` port path; `clk_core` +0.478 ns) | `routed_2` |
-| recovery, func, ss | 0 or better | -0.393 ns (core reset tree) | `routed_2` |
-| hold, func and shift, ff | 0 or better | +0.096 ns | `routed_2` |
-| setup, shift, ss | 0 or better | +0.241 ns | `routed_2` |
-| slew and capacitance limits | none over | 7,206 slew and 140 capacitance pins over at ss | `routed_2` |
-| `clk_core` insertion delay, ss | 3.5 ns or less | 2.361 ns | `routed_2` |
-| skew within a scheduled group, ss | 0.6 ns or less | 0.183 ns | `routed_2` |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.932 / -0.522 / -0.356 ns | `routed_2` |
-| clock-pin slew, tt | 150 ps or less | 381.7 ps (31 SRAM-branch pins over) | `routed_2` |
-| hold buffers | under 8% of cell area | 2.2% | `routed_2` |
-| static IR drop per rail (estimate) | 3% or less | 0.76% VPWR, 0.72% VGND | `routed_2` |
-| DRC (KLayout deck) | no marker | 85 markers: 84 met4 off-grid vertices at the notch corner, 1 npc.2 | `routed_2` |
-| LVS (SRAMs as black boxes) | clean | clean | `routed_2` |
+| setup, func, ss, extracted | 0 or better | +0.042 ns (`clk_mem` port path; `clk_core` +0.490 ns, `pclk` +0.675 ns) | `routed_3` |
+| recovery, func, ss | 0 or better | +1.082 ns | `routed_3` |
+| hold, func and shift, ff | 0 or better | +0.087 ns | `routed_3` |
+| setup, shift, ss | 0 or better | +0.457 ns | `routed_3` |
+| slew and capacitance limits | none over | 1,407 slew and 92 capacitance pins over at ss | `routed_3` |
+| `clk_core` insertion delay, ss | 3.5 ns or less | 2.375 ns | `routed_3` |
+| skew within a scheduled group, ss | 0.6 ns or less | 0.184 ns | `routed_3` |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -1.132 / -0.629 / -0.427 ns | `routed_3` |
+| clock-pin slew, tt | 150 ps or less | 156.38 ps (4 pins over) | `routed_3` |
+| hold buffers | under 8% of cell area | 2.1% | `routed_3` |
+| static IR drop per rail (estimate) | 3% or less | 0.76% VPWR, 0.72% VGND | `routed_3` |
+| DRC (KLayout deck) | no marker | clean | `routed_3` |
+| LVS (SRAMs as black boxes) | clean | clean | `routed_3` |
+| RTL against the final netlist (`rtl`) | no difference | none: outputs, next states, clocks, resets and macro inputs agree; 115 of 29,327 points rest on 20,000 random cycles | `routed_3` |
 | coverage, lines and branches | 90% or more | 98.5% and 98.5% | `bench` |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 16 of 20 | `mutants` |
-| utilization of the L-shaped core | 46% at the floorplan | 47.11% routed | `routed_2` |
-| scan flush, every chain | no bit lost | 6,931 bits on 8 chains | `routed_2` |
-| four-state reset simulation | no control output unknown | scan_out[0..6] unknown | `routed_2` |
+| utilization of the L-shaped core | 46% at the floorplan | 47.21% routed | `routed_3` |
+| scan flush, every chain | no bit lost | 6,900 bits on 8 chains | `routed_3` |
+| four-state reset simulation | no control output unknown | none unknown | `routed_3` |
 
 ## Tools
 
