@@ -95,6 +95,20 @@ proc set_wire_parasitics {} {
     uplevel #0 source flow/layer_rc.tcl
 }
 
+# ==== Electrical repair =======================================================
+
+# Scan enable and test mode are constants under case analysis, and
+# repair_design passes over constant nets. Their buffer trees kept up to
+# 1.3 ns of slew through two repair rounds on routed wires, so they are
+# released for the repair and held again after it.
+proc repair_electrical {args} {
+    set controls [get_ports {scan_en test_mode}]
+    set value [expr {[info exists ::env(SDC_MODE)] && $::env(SDC_MODE) eq "shift"}]
+    unset_case_analysis $controls
+    repair_design {*}$args
+    set_case_analysis $value $controls
+}
+
 # ==== Checkpoints =============================================================
 
 proc load_stage {stage} {

@@ -195,7 +195,7 @@ puts "eco: [llength $read_nets] SRAM read-data nets buffered at the pin"
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2
                                  */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $weak_buffers
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 unset_dont_use $weak_buffers
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
@@ -233,7 +233,7 @@ foreach corner {ss tt ff} {
 }
 global_route -start_incremental
 set_dont_use $weak_buffers
-repair_design -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin 10 -cap_margin 10
 unset_dont_use $weak_buffers
 place_changed_cells $block $before
 global_route -end_incremental -congestion_report_file $reports/${target_stage}_congestion_new.rpt

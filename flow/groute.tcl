@@ -40,7 +40,7 @@ if {[catch {global_route -congestion_iterations 50 -congestion_report_file $cong
 # repaired again on the global routes
 estimate_parasitics -global_routing
 pad_npc_cells
-repair_design -slew_margin 20 -cap_margin 20
+repair_electrical -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_design.rpt
