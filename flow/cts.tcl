@@ -90,6 +90,26 @@ set pin_net [[$block findBTerm clk_core] getNet]
 set trunk_net [[[lindex [$pin_net getITerms] 0] getInst] findITerm X]
 set trunk_net [$trunk_net getNet]
 
+# The tree builder puts its root buffer at the centre of the flops, 1.2 mm
+# from the pin, so that two buffers drove the trunk one after the other
+# (1.1 ns at ss). The root is removed and the port buffer drives the first
+# branch buffers. Behind a clock gate the root stays, since without it the
+# gate took 1.1 ns to drive the first branches.
+foreach iterm [$trunk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set root [$iterm getInst]
+    if {![string match clkbuf_0_* [$root getName]]} continue
+    set branch_point [$root getLocation]
+    set branch_net [[$root findITerm X] getNet]
+    foreach load [$branch_net getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $trunk_net
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $branch_net
+}
+
 set main_roots {}
 foreach iterm [$trunk_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -231,11 +251,11 @@ odb::dbNet_destroy $sram_net
 
 # ==== Gate feed ===============================================================
 
-# The gated flops have fewer buffers behind the pin than the others, so their
-# feed also starts at the pin and the trim below delays it
-set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins]
-set gate_root [drive_sinks $block $root_buffer clk_core_gate_root [list [$gate_buffer findITerm A]] $port_location]
-[$gate_root findITerm A] connect $pin_net
+# The gate buffer stands where the tree's root stood and hangs on the port
+# buffer's trunk beside the first branch buffers. At the gates' centroid its
+# wire loaded the trunk and made every plain flop 0.16 ns later.
+set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins $branch_point]
+[$gate_buffer findITerm A] connect $trunk_net
 odb::dbNet_destroy $gate_net
 
 # Legalization moves the freely placed tree buffers, so the trim is measured
@@ -341,13 +361,13 @@ proc offset_error {group reference planned} {
     expr {[mean_arrival $group] - [mean_arrival $reference] - $planned * $late_derate}
 }
 
-# Each round puts one clock buffer ahead of the group roots while the group
-# is early at ss, or ahead of the reference roots while it is late. One
+# Each round delays the group roots while the group is early at ss, or the
+# reference roots while it is late. Smaller root buffers are tried first,
+# and if none lands inside the window one clock buffer goes ahead of them. One
 # buffer moves the offset by about 0.2 ns and the sizes differ by up to
 # 0.2 ns, so the size that comes closest to plan is kept, preferring one that
 # does not overshoot. An overshoot would add a buffer ahead of the other
 # side, which for the SRAM group delays the whole core.
-set offset_window 0.05
 set trim_sizes {
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
@@ -356,8 +376,8 @@ set trim_sizes {
     sky130_fd_sc_hd__clkbuf_1
 }
 set trim_count 0
-proc trim_offset {label group reference planned group_roots reference_roots} {
-    global offset_window trim_sizes trim_count
+proc trim_offset {label group reference planned group_roots reference_roots offset_window} {
+    global trim_sizes trim_count
     set error [offset_error $group $reference $planned]
     for {set step 0} {1} {incr step} {
         puts [format "%s trim %d: group %.3f ns, reference %.3f ns, error %.3f ns" $label $step \
@@ -368,12 +388,34 @@ proc trim_offset {label group reference planned group_roots reference_roots} {
         }
 
         set roots [expr {$error < 0 ? $group_roots : $reference_roots}]
+        set sign [expr {$error < 0 ? 1 : -1}]
+
+        set root_cells [lmap name $roots {get_cells -of_objects [get_pins $name]}]
+        set root_size [get_property [lindex $root_cells 0] ref_name]
+        set resized ""
+        foreach size [lrange $trim_sizes [lsearch $trim_sizes $root_size]+1 end] {
+            foreach cell $root_cells { replace_cell $cell $size }
+            set trial [offset_error $group $reference $planned]
+            puts [format "  roots as %s: error %.3f ns" $size $trial]
+            if {abs($trial) <= $offset_window} {
+                set resized $size
+                break
+            }
+            if {$sign * $trial > $offset_window} break
+        }
+        if {$resized ne ""} {
+            puts "$label trim: roots resized to $resized"
+            set error [offset_error $group $reference $planned]
+            continue
+        }
+        foreach cell $root_cells { replace_cell $cell $root_size }
+        estimate_parasitics -placement
+
         set anchor [[ord::get_db_block] findInst [lindex [split [lindex $roots 0] /] 0]]
         incr trim_count
         set trim [insert_buffer -buffer_cell [lindex $trim_sizes 0] -load_pins [lmap name $roots {get_pins $name}] \
                       -location [lmap coordinate [$anchor getLocation] {expr {$coordinate / 1000.0}}] \
                       -buffer_name clock_trim_$trim_count -net_name clock_trim_net_$trim_count]
-        set sign [expr {$error < 0 ? 1 : -1}]
         set best_size ""
         set best_score 1e9
         foreach size $trim_sizes {
@@ -392,17 +434,20 @@ proc trim_offset {label group reference planned group_roots reference_roots} {
     }
 }
 
-# Gated flops against the others
-trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_root getName]/A] $main_roots
+# Gated flops against the others. They share the core group's arrival, so
+# their mean may stand 0.10 ns off.
+trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_buffer getName]/A] $main_roots 0.10
 
-# SRAM group against the whole core group, delayed on the port pin
+# SRAM group against the whole core group, delayed on the port pin. The
+# smallest trim step at ss is about 0.15 ns, so the window is 0.08 ns, which
+# leaves 0.07 ns of the 0.15 ns tolerance to routing.
 set sram_roots [lmap root $sram_roots {string cat [$root getName] /A}]
 set core_feeds {}
 foreach iterm [$pin_net getITerms] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isInputSignal] && $name ni $sram_roots} { lappend core_feeds $name }
 }
-trim_offset sram $sram_pins $core_pins -1.00 $sram_roots $core_feeds
+trim_offset sram $sram_pins $core_pins -1.00 $sram_roots $core_feeds 0.08
 
 # ==== Legalization ============================================================
 
