@@ -225,3 +225,79 @@ holds for the routed tree yet. Routing is expected to add roughly 0.1 to
 0.2 ns, which would take insertion delay at ss to 3.8 or 3.9 ns. The repair
 in ``flow/cts_repair.tcl`` estimates its wires with the tech LEF's RC, so
 its setup and hold fixes were not made on the fitted RC.
+
+Trunk without the tree's root
+=============================
+
+The first build with the fitted RC (commit ``45220b6``, stitched database of
+that build) gave 3.706 ns of insertion delay at ss on placement estimates,
+with the latest core flop eight ``clkbuf_16`` stages behind the pin. Each
+stage takes 0.32 to 0.56 ns at ss. The two stages that drive the trunk were
+the slowest, as the clock path to the latest flop shows (late arrivals at
+ss in ns, locations in um)::
+
+   clk_core (in)                  arr 0.114  slew 0.149
+   clk_core_port_buffer/X         arr 0.648  slew 0.407  at 1766   14  load 263 fF
+   clkbuf_0_clk_core/X            arr 1.248  slew 0.265  at 1253  737  load 162 fF
+   clkbuf_1_0_0_clk_core/X        arr 1.657  slew 0.154  at  898  737
+
+The builder puts its root at the centre of the flops, 1.2 mm from the pin,
+and the port buffer then drives the wire to it. The root is now removed and
+the port buffer drives the two first branch buffers directly. The gate
+buffer, which feeds the four decoder clock gates, stands where the root
+stood and hangs on the same trunk. The trims first try smaller root
+buffers, since a single trim buffer moves an offset by 0.15 to 0.2 ns at
+ss, and only then add a buffer. The gated flops get a window of 0.10 ns and
+the SRAM group one of 0.08 ns.
+
+Table 5 lists the trees that were tried on the stitched database of that
+build, with the mean late arrivals at ss before trimming.
+
+Table 5. Trees on the stitched database of the first fitted-RC build, ss
+
+=====  ==========================================  =====  =====  ============================
+run    change                                      plain  gated  note
+=====  ==========================================  =====  =====  ============================
+n      ``flow/cts.tcl`` of ``45220b6``             3.716  3.480  insertion 3.706 ns after trims
+o      sink clusters of 30 within 100 um (n)       3.749  3.476  four levels, leaf stage
+                                                                 0.63 ns; insertion 3.796 ns
+p      sink clusters of 24 within 80 um (n)        3.594  3.495  trims did not converge
+q      root removed, gates fed from the pin as     3.369  3.480  gated flops late, trims did
+       before (n)                                                not converge
+r      gate buffer at the gates, on the trunk (q)  3.526  3.452  its wire loaded the trunk
+s      gate buffer where the root stood (q)        3.308  3.476  buffer trims overshot
+t      roots behind the clock gates removed as     3.308  3.883  a gate drove eight branches
+       well (s)                                                  in 1.14 ns
+u      trims resize roots first (s)                3.308  3.476  committed as ``95cb446``
+=====  ==========================================  =====  =====  ============================
+
+In run u the gate trim made the two first branch buffers ``clkbuf_8``,
+which left the gated flops 0.059 ns late, and the SRAM trim put one
+``clkbuf_16`` ahead of the SRAM roots, which left the group 0.068 ns late.
+Table 6 gives the targets of runs n and u from ``scripts/clock_targets.tcl``
+on placement estimates.
+
+Table 6. ``clk_core`` tree of runs n and u, placement estimates
+
+=========================  ======  ======  ======  ==============
+figure                     corner  run n   run u   limit
+=========================  ======  ======  ======  ==============
+insertion delay (ns)       ss      3.706   3.516   3.5
+insertion delay (ns)       tt              2.050   3.5
+insertion delay (ns)       ff              1.427   3.5
+SRAM offset (ns)           ss      -0.911  -0.930  -1.00 +- 0.15
+SRAM offset (ns)           tt              -0.536  -0.57 +- 0.15
+SRAM offset (ns)           ff              -0.381  -0.39 +- 0.15
+core group skew (ns)       ss      0.477   0.489   0.6
+core group skew (ns)       tt              0.277   0.6
+core group skew (ns)       ff              0.197   0.6
+SRAM group skew (ns)       ss      0.955   0.196   0.6
+=========================  ======  ======  ======  ==============
+
+Run n's SRAM group skew counts six capture registers that the capture
+search, then eight cells deep, missed behind repair buffers. Its tt and ff
+figures were not taken. Insertion delay at ss is still 0.016 ns over its
+limit on estimates, and the gated flops are now the latest. Their path
+holds the trunk, the gate buffer, the clock gate, the gated tree's root,
+one branch and the leaf, and the gate buffer drives 0.9 mm of wire to the
+gates. The routed figures of this tree are in the closure record.
