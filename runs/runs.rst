@@ -143,6 +143,15 @@ Table 1. Runs
      - 0
      - -
      - 227 slew pins over at ss, 6 at tt; slack, antenna and routing pass
+   * - ``tree_trunk``
+     - ``95cb446``
+     - tree of the first fitted-RC build, placement estimates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - insertion 3.516 ns at ss (missed, was 3.706), core skew 0.489 ns, SRAM offset -0.930 ns
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
