@@ -194,3 +194,42 @@ misses alone.
   tree and the new repair rounds together.
 - Routing only the changed nets did not shorten the route, as section 3
   shows. The router's first pass rips up every tile whatever wires are kept.
+
+7. Slew left on constant nets
+=============================
+
+Of the 227 pins over the slew limit at ss in ``closure_2``, 188 lay on nine
+nets: the ``test_mode`` buffer's net (a buf_2 over 862 um, 1.30 ns), two
+scan-enable buffer nets with 39 and 25 loads, 25 single-load scan-enable
+buffers placed at placement, and the old tree's SRAM branch nets. Scan
+enable and test mode are held by case analysis in both modes. The timer
+still gives their nets a slew, and sign-off reports it, but
+``repair_design`` passes over nets with a constant value. On the final
+database of ``closure_2`` with placement estimates it left the
+``test_mode`` net at 1.50 ns with the case analysis held, and split it to
+0.26 ns with the case analysis lifted. Every repair stage now lifts it for
+``repair_design`` (``repair_electrical`` in ``flow/common.tcl``) and sets
+it again afterwards. The stitch stage had already done so for the
+scan-enable tree, on placement estimates only.
+
+The read capture registers, with the mux and any placement buffers ahead of
+them, are now placed beside their ``dout1`` pins before the first repair
+(``flow/repair.tcl``). Table 4 compares the repair stage of the current
+build's placement with and without that step.
+
+Table 4. Repair after placement, with the fitted RC
+
+============================  ==========  ===============
+figure                        as before   capture placed
+============================  ==========  ===============
+cells moved                   0           287
+slew violations found         50          154
+capacitance violations found  156         0
+buffers inserted              512         133
+SRAM read, ss, out of macros  +1.753 ns   +1.760 ns
+============================  ==========  ===============
+
+The slew count rises because the lifted case analysis shows the
+test-control nets to the repair. The read slack is from
+``scripts/sram_timing.tcl`` with the SRAM view scaled by 1.8 and ideal
+clocks, an estimate.
