@@ -198,10 +198,24 @@ misses alone.
 7. Slew left on constant nets
 =============================
 
-Of the 227 pins over the slew limit at ss in ``closure_2``, 188 lay on nine
-nets: the ``test_mode`` buffer's net (a buf_2 over 862 um, 1.30 ns), two
-scan-enable buffer nets with 39 and 25 loads, 25 single-load scan-enable
-buffers placed at placement, and the old tree's SRAM branch nets. Scan
+The ss slew report of ``closure_2`` (func mode) names 217 distinct pins
+over the 0.75 ns limit, on 95 nets. Table 3 groups them.
+
+Table 3. Slew misses of ``closure_2`` at ss
+
+=====================================================  ====  ====
+nets                                                   nets  pins
+=====================================================  ====  ====
+scan-enable buffer nets (38 and 24 loads)              2     39
+``test_mode`` buffer net (buf_2 over 862 um, 1.30 ns)  1     5
+SRAM branch of the previous clock tree                 4     60
+SRAM input nets (write data, address, mask), diodes    84    106
+other                                                  4     7
+=====================================================  ====  ====
+
+The SRAM branch nets are gone with the new tree, and the SRAM input nets
+are long wires from placement buffers (430 to 570 um), which the repair
+stages now see with the fitted RC. Scan
 enable and test mode are held by case analysis in both modes. The timer
 still gives their nets a slew, and sign-off reports it, but
 ``repair_design`` passes over nets with a constant value. On the final
