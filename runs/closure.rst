@@ -213,10 +213,10 @@ SRAM input nets (write data, address, mask), diodes    84    106
 other                                                  4     7
 =====================================================  ====  ====
 
-The SRAM branch nets are gone with the new tree, and the SRAM input nets
-are long wires from placement buffers (430 to 570 um), which the repair
-stages now see with the fitted RC. Scan
-enable and test mode are held by case analysis in both modes. The timer
+The SRAM branch nets are gone with the new tree. Each SRAM input net is
+driven by a placement buffer over 430 to 570 um and carries up to 12
+antenna diodes. Why the repair rounds on the extraction left these nets
+was not found. Scan enable and test mode are held by case analysis in both modes. The timer
 still gives their nets a slew, and sign-off reports it, but
 ``repair_design`` passes over nets with a constant value. On the final
 database of ``closure_2`` with placement estimates it left the
