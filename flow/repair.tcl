@@ -104,9 +104,12 @@ foreach port {scan_en test_mode} {
 
 # ==== Repair ==================================================================
 
-repair_electrical
+# Tie cells are spread before the case analysis is lifted. Made after it
+# was set again, the timer did not take their outputs as constants, and 71
+# tied endpoints showed as unconstrained.
 repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_tie_fanout [lindex $tie_cell 0]/[lindex $tie_cell 1]
+repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
