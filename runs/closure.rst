@@ -240,10 +240,14 @@ cells moved                   0           287
 slew violations found         50          154
 capacitance violations found  156         0
 buffers inserted              512         133
-SRAM read, ss, out of macros  +1.753 ns   +1.760 ns
+SRAM read, ss, out of macros  +1.753 ns   +3.726 ns
 ============================  ==========  ===============
 
 The slew count rises because the lifted case analysis shows the
 test-control nets to the repair. The read slack is from
-``scripts/sram_timing.tcl`` with the SRAM view scaled by 1.8 and ideal
-clocks, an estimate.
+``scripts/sram_timing.tcl`` on the detailed placement, with the SRAM view
+scaled by 1.8 and ideal clocks, an estimate. A first version that moved
+only registers and muxes, and not the placement buffers ahead of them,
+gave +1.760 ns. With the tie cells spread after the case analysis was set
+again, 71 tied endpoints showed as unconstrained and the stage stopped, so
+the tie repair now comes first.
