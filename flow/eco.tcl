@@ -105,6 +105,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ==== SRAM offset =============================================================
+
+# The tree's trim aims at the placement estimate. Routing of the current
+# tree made the core group 0.28 ns later at ss and left the SRAM group as it
+# was, which put the offset 0.1 ns outside its tolerance. The round measures
+# the offset on the extraction, and the trim buffer ahead of the SRAM roots,
+# or the roots themselves, are made smaller below until it lies within
+# 0.05 ns of the plan. Arrivals carry the 5% late derate, so the plan is
+# scaled by it as in the tree stage.
+set offset_plan   [expr {-1.00 * 1.05}]
+set offset_window 0.05
+set sram_names {}
+foreach name [capture_registers $block] { dict set sram_names $name 1 }
+set sram_pins {}
+set core_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match *dlclkp* $master]} continue
+    if {$master eq $sram_master || [dict exists $sram_names [string map {\\ ""} [get_full_name $cell]]]} {
+        lappend sram_pins $pin
+    } else {
+        lappend core_pins $pin
+    }
+}
+proc offset_error {} {
+    global sram_pins core_pins offset_plan
+    set sram 0.0
+    foreach pin $sram_pins { set sram [expr {$sram + [get_property $pin arrival_max_rise]}] }
+    set core 0.0
+    foreach pin $core_pins { set core [expr {$core + [get_property $pin arrival_max_rise]}] }
+    expr {$sram / [llength $sram_pins] - $core / [llength $core_pins] - $offset_plan}
+}
+set offset_error [offset_error]
+
 # ==== Need for a round =======================================================
 
 # A round whose extracted wires already meet every limit changes nothing and
@@ -112,10 +147,10 @@ foreach inst [$block getInsts] {
 set electrical_misses [regexp -all {VIOLATED} $electrical_log]
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold_worst  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "eco: %d slew and capacitance misses, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns" \
-          $electrical_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst]
+puts [format "eco: %d slew and capacitance misses, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns" \
+          $electrical_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error]
 if {$electrical_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
-    && $setup_worst >= 0.0 && $hold_worst >= 0.0} {
+    && $setup_worst >= 0.0 && $hold_worst >= 0.0 && abs($offset_error) <= $offset_window} {
     puts "eco: nothing to repair"
     save_stage $target_stage
     exit
@@ -126,6 +161,53 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# ==== SRAM offset trim ========================================================
+
+# Each candidate is tried in turn, from the trim buffer's next smaller size
+# down to clkbuf_1 and then the roots' smaller sizes, and the first that
+# lands inside the window is kept, or else the closest
+set trim_sizes {
+    sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_1
+}
+if {abs($offset_error) > $offset_window} {
+    set roots [get_cells sram_clock_root_*]
+    set knobs {}
+    set feed [get_nets -of_objects [get_pins [get_full_name [lindex $roots 0]]/A]]
+    set driver [get_pins -of_objects $feed -filter "direction==output"]
+    if {[llength $driver] && [string match clock_trim* [get_full_name [get_cells -of_objects $driver]]]} {
+        lappend knobs [list [get_cells -of_objects $driver]]
+    }
+    lappend knobs $roots
+    set sign [expr {$offset_error < 0 ? 1 : -1}]
+    set order [expr {$sign > 0 ? $trim_sizes : [lreverse $trim_sizes]}]
+    foreach cells $knobs {
+        set original [get_property [lindex $cells 0] ref_name]
+        set best $original
+        set best_error [offset_error]
+        set settled 0
+        foreach candidate [lrange $order [lsearch $order $original]+1 end] {
+            foreach cell $cells { replace_cell $cell $candidate }
+            set trial [offset_error]
+            puts [format "eco: %s as %s, SRAM offset error %.3f ns" [get_full_name [lindex $cells 0]] $candidate $trial]
+            if {abs($trial) < abs($best_error)} {
+                set best $candidate
+                set best_error $trial
+            }
+            if {abs($trial) <= $offset_window || $sign * $trial > $offset_window} {
+                set settled 1
+                break
+            }
+        }
+        foreach cell $cells { replace_cell $cell $best }
+        if {$settled} break
+    }
+    puts [format "eco: SRAM offset error %.3f ns after the trim" [offset_error]]
+}
 
 # ==== Clock leaf repair =======================================================
 
