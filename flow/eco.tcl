@@ -242,9 +242,15 @@ foreach name [dict keys $slow_leaves] {
         set sum_x [expr {$sum_x + [lindex $sink 1]}]
         set sum_y [expr {$sum_y + [lindex $sink 2]}]
     }
-    set copy [odb::dbInst_create $block [$leaf getMaster] ${name}_split]
+    # A leaf split in the first round may be split again in the second, so
+    # the copy takes the first free name
+    set copy_name ${name}_split
+    for {set count 2} {[$block findInst $copy_name] ne "NULL"} {incr count} {
+        set copy_name ${name}_split_$count
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] $copy_name]
     [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block ${name}_split_net]
+    set copy_net [odb::dbNet_create $block ${copy_name}_net]
     $copy_net setSigType CLOCK
     [$copy findITerm X] connect $copy_net
     foreach sink $moved {
