@@ -251,3 +251,83 @@ only registers and muxes, and not the placement buffers ahead of them,
 gave +1.760 ns. With the tie cells spread after the case analysis was set
 again, 71 tied endpoints showed as unconstrained and the stage stopped, so
 the tie repair now comes first.
+
+8. Builds of this closure round
+===============================
+
+Three builds ran on the scripts of this round, at the thread counts that
+the scripts pin (8, and 12 for detailed routing).
+
+- ``deciding_1``, a fresh checkout of ``95cb446`` with an empty build
+  folder, stopped at the repair stage: 71 tied endpoints showed as
+  unconstrained, because the tie cells were spread after the case analysis
+  had been lifted and set again (fixed in ``16d54d7``). Placement took
+  1,323 s.
+- ``deciding_2``, a fresh checkout of ``16d54d7``, took its synthesis to
+  placement from ``deciding_1``, whose stage keys are the same at that
+  commit, and stopped in its second eco round. A clock leaf that the first
+  round had split was split again, and the copy's name was taken (fixed in
+  ``85a1448``).
+- ``deciding_3``, a fresh checkout of ``15c7466``, took every stage up to
+  detailed routing from ``deciding_2`` (the same keys) and ran the eco
+  rounds, the finish stage, the GDS and the whole sign-off. Its checkout was
+  moved to ``85a1448`` while the first eco round ran, so the second round
+  used the fixed name search. The first round made no second split, so its
+  result is the same under either commit.
+
+None of them is the single build from an empty folder that the hand-over
+asks for.
+
+Table 5 gives the figures of ``deciding_2`` up to detailed routing, which
+``deciding_3`` shares.
+
+Table 5. ``deciding_2`` up to detailed routing, ss unless stated
+
+==================================  ==========================
+figure                              value
+==================================  ==========================
+setup at global route               +0.121 ns
+hold at global route, ff            +0.105 ns
+global route overflow               none, met4 at 4.95%
+slew and capacitance misses,        197
+extracted detailed route
+setup, extracted detailed route     +0.418 ns
+hold, extracted detailed route      +0.008 ns
+``clk_core`` insertion delay        3.864 ns (3.495 ns estimated
+                                    after the tree)
+SRAM offset                         -1.247 ns (-0.946 ns estimated)
+core and SRAM group skew            0.559 and 0.274 ns
+==================================  ==========================
+
+The clock figures are from ``scripts/clock_targets.tcl`` on the extracted
+detailed route. Routing made the core group 0.28 ns later and left the SRAM
+group where it was, so the offset fell 0.097 ns outside its tolerance. The
+eco round now measures the offset on the extraction and makes the trim
+buffer ahead of the SRAM roots, or the roots, smaller until the offset lies
+within 0.05 ns of the plan. On the extraction of ``deciding_2``'s detailed
+route it took the trim buffer to ``clkbuf_1`` and gave -1.038, -0.604 and
+-0.386 ns at ss, tt and ff.
+
+The tree's own nets carry slew misses after routing. The port buffer now
+drives the trunk to both first branch buffers and the gate buffer, about
+2 mm of wire, and each SRAM root drives four macro buffers over about
+1.4 mm. Design repair leaves clock nets alone. Table 6 gives the slew at the
+first loads at ss, by the estimate that each stage makes and on the
+extraction.
+
+Table 6. Slew on the tree's long nets, ``deciding_2``, ss (ns)
+
+=============================  =========  ==============  ==========
+pin                            placement  global route    extracted
+=============================  =========  ==============  ==========
+``clkbuf_1_0_0_clk_core/A``    0.539      0.987           0.95
+``clk_core_gate_buffer/A``     0.538      0.992           0.94
+``clkbuf_1_1_0_clk_core/A``    0.534      0.668           0.90
+``u_bb0_clock_macro/A``        0.724      1.016           0.88
+=============================  =========  ==============  ==========
+
+The global-route estimate with the fitted layer RC follows the extraction,
+so a tree can be judged there. The first eco round also split the gate
+buffer, since the clock pins of the four clock gates behind it were above
+the 0.225 ns leaf target, and the copy loaded the trunk further (1.40 ns at
+the first branch buffer on the next extraction).
