@@ -306,7 +306,8 @@ eco round now measures the offset on the extraction and makes the trim
 buffer ahead of the SRAM roots, or the roots, smaller until the offset lies
 within 0.05 ns of the plan. On the extraction of ``deciding_2``'s detailed
 route it took the trim buffer to ``clkbuf_1`` and gave -1.038, -0.604 and
--0.386 ns at ss, tt and ff.
+-0.386 ns at ss, tt and ff, measured before the resized cell's wires were
+routed again.
 
 The tree's own nets carry slew misses after routing. The port buffer now
 drives the trunk to both first branch buffers and the gate buffer, about
