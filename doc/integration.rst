@@ -269,7 +269,7 @@ group  members                              plan ss / tt / ff       routed_3 ss 
 =====  ===================================  ======================  ========================  =====================================
 core   every ``clk_core`` register but the  0 / 0 / 0               0 / 0 / 0                 reference
        read capture registers
-SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -0.872 / -0.517 / -0.366  the stage after each read capture
+SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.006 / -0.595 / -0.397  the stage after each read capture
        macros and their 256 ``dout1``                                                         gains 1 ns at ss
        capture registers
 =====  ===================================  ======================  ========================  =====================================
@@ -279,13 +279,11 @@ period. The capture registers share their macro's arrival because ``dout1``
 holds only until shortly after the next rising edge of ``clk1``.
 
 The measured offsets are those of the clock script on the SPEF of run
-``routed_3``, each within its window. The same measurement shows that tree
-over two of its targets at ss: insertion delay 4.715 ns against 3.5 ns, and
-core group skew 1.016 ns against 0.6 ns (0.617 ns at tt). An earlier version
-of the script timed the tree without its extracted parasitics and reported
-2.375 ns. The tree has since been rebuilt on the fitted wire RC (3.720 ns
-insertion and 0.425 ns core skew at ss on placement estimates), and has not
-yet been routed.
+``deciding_3``, each within its window. The same measurement gives 4.168 ns
+of insertion delay at ss against the 3.5 ns target, 0.589 ns of core group
+skew and 0.229 ns of SRAM group skew. tt and ff meet every target. The other
+tables of this note still give run ``routed_3``, whose views were the last
+to be tabulated. The views of ``deciding_3`` pass the same 28 checks.
 
 SRAM views
 ==========

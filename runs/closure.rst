@@ -332,3 +332,60 @@ so a tree can be judged there. The first eco round also split the gate
 buffer, since the clock pins of the four clock gates behind it were above
 the 0.225 ns leaf target, and the copy loaded the trunk further (1.40 ns at
 the first branch buffer on the next extraction).
+
+9. Results of ``deciding_3``
+============================
+
+Sign-off gave SIGNOFF OPEN with 27 checks passed. Electrical is open on the
+slew row of ``signoff/pending`` and record on its own row, since
+``runs/signoff.csv`` still holds the figures of ``routed_2`` (cell area
+651,241 against 599,700 um2, power 110.1 against 102.1 mW, setup +0.358
+against -0.393 ns). DRC, LVS, antenna, routing, slack, clocks, power and IR
+drop passed, the last two as estimates (0.82% on VPWR and 0.79% on VGND).
+Setup is +0.418 ns in func and +0.358 ns in shift at ss, and hold +0.078 ns
+at ff.
+
+The first eco round found 197 slew and capacitance misses on the extracted
+detailed route, trimmed the SRAM offset with the trim buffer as
+``clkbuf_1``, split one slow clock leaf (the gate buffer) and inserted 190
+hold buffers. The second found 127 misses, an offset error of -0.266 ns,
+which the gate buffer's split had caused, and made both SRAM roots
+``clkbuf_8``. Table 7 compares the sign-off of ``deciding_3`` with that of
+the closure runs on ``routed_3``.
+
+Table 7. Sign-off figures, ss unless stated
+
+=====================================  ==============  ==============
+figure                                 ``closure_2``   ``deciding_3``
+=====================================  ==============  ==============
+slew pins over, ss / tt / ff           227 / 6 / 0     74 / 48 / 17
+capacitance and fanout                 pass            pass
+clock-pin slew, tt                     pass            pass
+setup, func                            +0.271 ns       +0.418 ns
+hold, ff                               +0.088 ns       +0.078 ns
+``clk_core`` insertion, ss / tt / ff   4.501 ns at ss  4.168 / 2.373 / 1.547 ns
+SRAM offset, ss / tt / ff              -0.805 ns       -1.006 / -0.595 / -0.397 ns
+core group skew, ss                    0.92 ns         0.589 ns
+SRAM group skew, ss                    0.70 ns         0.229 ns
+hold buffers                           2.1%            1.8%
+utilization of the L-shaped core       47.39%          47.93%
+=====================================  ==============  ==============
+
+The own checks ran by hand on the final database (floorplan, clock
+targets at the three corners, SRAM timing, four-state reset and scan
+flush), because ``make signoff``'s own-check step found the first eco
+round's key changed by the moved checkout and began the eco rounds again.
+It was stopped before it wrote a file. The floorplan, SRAM timing (+2.642 ns
+out of the macros at ss, +0.449 ns of hold into them at ff, estimates),
+four-state and scan flush (6,900 bits on 8 chains) checks passed. The clock
+targets passed at tt and ff and missed only the insertion delay at ss.
+``make views`` on the same database passed its 28 checks.
+
+Tt and ff now show slew misses as well, most of them on the same nets as at
+ss. The clock nets among them are the trunk and the SRAM root nets of
+section 8, whose slew rose when the eco rounds split the gate buffer and
+made the SRAM roots smaller. An eco trim that resizes a buffer on a long
+clock net must therefore check the slew that it causes, and the trunk and
+the SRAM branch need a stage that is placed for slew, not for delay. Both
+cost insertion delay at ss, which the flops' distance from the pin already
+puts above 3.5 ns.

@@ -152,6 +152,33 @@ Table 1. Runs
      - -
      - -
      - insertion 3.516 ns at ss (missed, was 3.706), core skew 0.489 ns, SRAM offset -0.930 ns
+   * - ``deciding_1``
+     - ``95cb446``
+     - repair after placement, stopped on 71 unconstrained tied endpoints
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement 1,323 s from an empty build folder
+   * - ``deciding_2``
+     - ``16d54d7``, placement of ``deciding_1``
+     - second eco round, stopped on a taken cell name
+     - +0.418
+     - 0
+     - +0.008
+     - 0
+     - -
+     - extracted detailed route: 197 slew and capacitance misses, insertion 3.864 ns, SRAM offset -1.247 ns
+   * - ``deciding_3``
+     - ``15c7466`` then ``85a1448``, detailed route of ``deciding_2``
+     - GDS and the whole sign-off
+     - +0.358
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - SIGNOFF OPEN, slew open (74 pins at ss), insertion 4.168 ns at ss, 47.93% of the L-shaped core
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

@@ -9,37 +9,34 @@ and reports status. The block is one level, `emporia_wvd`, in sky130hd at
 81 MHz (`clk_core`), with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros on
 an L-shaped outline.
 
-![Routed design of run closure_2, met1 to met5](runs/layout.png)
+![Routed design of run deciding_3, met1 to met5](runs/layout.png)
 
 ## Status
 
-The design is not signed off. The latest full sign-off ran on run
-`closure_1`, which took the detailed-routed database of run `routed_3` through
-the first of the new repair rounds on extracted wires, the finish stage and
-the GDS. 27 checks passed, among them drc, lvs, rtl, equiv, slack, antenna,
-power and ir. Slew and record stayed open on their pending rows. The electrical and clocks
-checks also failed on two pending rows that no longer had a miss under them
-(capacitance and clock-pin slew), and those rows are now removed. Slew and
-capacitance, clock-pin slew and the flow's timing report were the open items
-of `routed_3`:
+The design is not signed off. The latest build, `deciding_3`, ran the
+scripts of commit `85a1448` from synthesis to GDS and through the whole
+sign-off, with the stages up to detailed routing taken from the two builds
+before it (see `runs/closure.rst`, section 8). Sign-off gave SIGNOFF
+OPEN: every check passed except electrical, whose slew items are open
+on their pending row, and record, which was not rewritten. The project's own
+checks on the same database passed, except the `clk_core` insertion delay at
+ss:
 
-- Capacitance and clock-pin slew now pass, and 333 slew pins at ss and 6 at
-  tt remain over their limit (from 1,407 and 74). A second repair round
-  (`closure_2`) took them to 227 at ss. The nets left are long ones that
-  design repair does not buffer, such as the `test_mode` buffer's net and
-  the scan-enable and SRAM write-data trees.
-- The flow's last timing report now reads the SPEF that it writes, and
-  agrees with sign-off within 5 ps (setup +0.297 against +0.292 ns at ss,
-  hold +0.088 against +0.088 ns at ff).
-- The project's clock-target script had timed routed trees without their
-  extracted parasitics. On the SPEF the tree misses its insertion-delay and
-  skew targets at ss (Table 1). The tree has been rebuilt on wire RC fitted
-  to the extraction, which brings the ss estimate from 4.588 to 3.720 ns. It
-  has not been routed yet, and it still misses 3.5 ns.
+- Slew: 74 pins at ss, 48 at tt and 17 at ff remain over the 0.75 ns limit
+  (227 at ss in `closure_2`). 20 of them lie on the tree's trunk and SRAM
+  root nets, each about 2 mm long, which design repair does not touch. The
+  test-control nets are gone from the list, since repair now lifts their
+  case analysis.
+- `clk_core` insertion delay at ss is 4.168 ns against 3.5 ns. The SRAM
+  offset (-1.006 ns at ss), the group skews and the hold-buffer share meet
+  their targets at every corner. The eco round now trims the SRAM offset on
+  the extraction.
+- The read capture registers are placed beside their `dout1` pins, and
+  capacitance and clock-pin slew pass.
 
 Every check that still fails is listed with its figure and cause in
-`signoff/pending`. `runs/closure.rst`, `runs/rc_correlation.rst` and
-`runs/clock_tree.rst` record the runs behind these figures.
+`signoff/pending`. `runs/closure.rst`, `runs/clock_tree.rst` and
+`runs/rc_correlation.rst` record the runs behind these figures.
 
 The RTL is frozen. Synthesis keeps every RTL register apart and named, so
 the frozen netlist has 51,191 cells (51,183 standard cells and the 8 macros)
@@ -52,34 +49,33 @@ flops). The outline, fixed at 46% starting utilization, is:
 | notch (upper right, cut from the die) | from x = 2,107.95 um and y = 1,274.59 um to the die corner |
 | L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
-Table 1 gives the targets against the measured results of run `closure_1`
+Table 1 gives the targets against the measured results of run `deciding_3`
 (see `runs/runs.rst` for its commits). Figures that rest on the typical-only
 SRAM views, power and IR drop among them, are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `bench` |
-| setup, func, ss, extracted | 0 or better | +0.292 ns (`m_axis_tdata[48]_reg`) | `closure_1` |
-| recovery, func, ss | 0 or better | +1.203 ns | `closure_1` |
-| hold, func and shift, ff | 0 or better | +0.088 ns | `closure_1` |
-| output setup, shift, ss | 0 or better | +0.427 ns | `closure_1` |
-| slew limit | none over | 333 pins at ss, 6 at tt (227 at ss in `closure_2`) | `closure_1` |
-| capacitance limits | none over | none | `closure_1` |
-| clock-pin slew, tt | 150 ps or less | none over | `closure_1` |
-| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 4.504 / 2.564 / 1.689 ns (missed at ss) | `closure_1` |
-| skew within a scheduled group, ss | 0.6 ns or less | core 0.923 ns, SRAM 0.697 ns | `closure_1` |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.807 / -0.478 / -0.344 ns (missed at ss) | `closure_1` |
-| hold buffers | under 8% of cell area | 2.1% | `closure_1` |
-| SRAM paths at scaled views (estimate) | met | setup +2.637 ns out of the macros at ss, hold +0.501 ns into them at ff | `closure_1` |
-| static IR drop per rail (estimate) | 3% or less | 0.76% VPWR, 0.72% VGND | `closure_1` |
-| DRC (KLayout deck) | no marker | clean | `closure_1` |
-| LVS (SRAMs as black boxes) | clean | clean | `closure_1` |
-| RTL against the final netlist (`rtl`) | no difference | none; 115 of 29,327 points rest on 20,000 random cycles | `closure_1` |
+| setup, func, ss, extracted | 0 or better | +0.418 ns (+0.358 ns in shift) | `deciding_3` |
+| hold, func and shift, ff | 0 or better | +0.078 ns | `deciding_3` |
+| slew limit | none over | 74 pins at ss, 48 at tt, 17 at ff | `deciding_3` |
+| capacitance limits | none over | none | `deciding_3` |
+| clock-pin slew, tt | 150 ps or less | none over | `deciding_3` |
+| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 4.168 / 2.373 / 1.547 ns (missed at ss) | `deciding_3` |
+| skew within a scheduled group, ss | 0.6 ns or less | core 0.589 ns, SRAM 0.229 ns | `deciding_3` |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -1.006 / -0.595 / -0.397 ns | `deciding_3` |
+| hold buffers | under 8% of cell area | 1.8% | `deciding_3` |
+| SRAM paths at scaled views (estimate) | met | setup +2.642 ns out of the macros at ss, hold +0.449 ns into them at ff | `deciding_3` |
+| static IR drop per rail (estimate) | 3% or less | 0.82% VPWR, 0.79% VGND | `deciding_3` |
+| DRC (KLayout deck) | no marker | clean | `deciding_3` |
+| LVS (SRAMs as black boxes) | clean | clean | `deciding_3` |
+| RTL against the final netlist (`rtl`) | no difference | none; 115 of 29,327 points rest on 20,000 random cycles | `deciding_3` |
 | coverage, lines and branches | 90% or more | 98.5% and 98.5% | `bench` |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 | `mutants` |
-| utilization of the L-shaped core | 46% at the floorplan | 47.39% routed | `closure_1` |
-| scan flush, every chain | no bit lost | 6,900 bits on 8 chains | `closure_1` |
-| four-state reset simulation | no control output unknown | none unknown | `closure_1` |
+| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed | `deciding_3` |
+| scan flush, every chain | no bit lost | 6,900 bits on 8 chains | `deciding_3` |
+| four-state reset simulation | no control output unknown | none unknown | `deciding_3` |
+| hand-off views (`make views`) | every check | 28 of 28 | `deciding_3` |
 
 ## Tools
 
@@ -97,8 +93,8 @@ make ci
 against a fresh regeneration, runs `signoff` on the lock, design, bench,
 coverage and mutation checks, and takes the flow through global placement
 with the floorplan check and `signoff --early` on the placed database. The
-four steps run side by side. A clean-clone rehearsal of `.ci/run` took
-1,416 s on a machine that was also running a repair round and a sign-off.
+four steps run side by side. A clean-clone rehearsal of `.ci/run` on
+commit `794b1f8` took 578 s while a build ran its tree stages beside it.
 
 ## Flow and sign-off
 
