@@ -113,7 +113,8 @@ Every wire estimate of the flow takes the layer RC fitted to the extraction
 (`flow/layer_rc.tcl`, measured by `scripts/rc_correlation.tcl`), since the
 tech LEF's values carry about half the extracted capacitance. After detailed
 routing, the eco stage runs two repair rounds, each on a fresh extraction at
-ss, tt and ff. A round splits slow clock leaves, buffers long SRAM read-data
+ss, tt and ff. A round trims the SRAM group's clock offset on the
+extraction, splits slow clock leaves, buffers long SRAM read-data
 nets at the pin, repairs design, setup and hold, judges the nets that it
 made on estimates, and routes the changed nets again. A round with nothing to
 repair keeps the database as it is.
