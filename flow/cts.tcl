@@ -91,27 +91,25 @@ set trunk_net [[[lindex [$pin_net getITerms] 0] getInst] findITerm X]
 set trunk_net [$trunk_net getNet]
 
 # The tree builder puts its root buffer at the centre of the flops, 1.2 mm
-# from the pin, so that two buffers drove the trunk one after the other
-# (1.1 ns at ss). The root is removed and the port buffer drives the first
-# branch buffers. Behind a clock gate the root stays, since without it the
-# gate took 1.1 ns to drive the first branches.
+# from the pin. Without it the port buffer drove about 2 mm of trunk to the
+# first branch buffers and the gate buffer, which left 1.39 to 1.57 ns of
+# slew at their inputs at ss in run deciding_3, so the root stays: the port
+# buffer drives the 1.2 mm to it alone, and the root drives the first branch
+# buffers and the gate buffer from the centre.
+set branch_point ""
 foreach iterm [$trunk_net getITerms] {
     if {![$iterm isInputSignal]} continue
     set root [$iterm getInst]
     if {![string match clkbuf_0_* [$root getName]]} continue
     set branch_point [$root getLocation]
     set branch_net [[$root findITerm X] getNet]
-    foreach load [$branch_net getITerms] {
-        if {![$load isInputSignal]} continue
-        $load disconnect
-        $load connect $trunk_net
-    }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $branch_net
+}
+if {$branch_point eq ""} {
+    error "the clk_core tree has no root buffer on the port buffer's net"
 }
 
 set main_roots {}
-foreach iterm [$trunk_net getITerms] {
+foreach iterm [$branch_net getITerms] {
     if {[$iterm isInputSignal]} {
         lappend main_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
@@ -237,13 +235,17 @@ foreach macro $macros inputs $leaves {
     dict lappend side_inputs [expr {$x < [lindex $port_location 0] ? "west" : "east"}] [$buffer findITerm A]
 }
 
-# The roots hang on the port pin itself, ahead of the port buffer, and each
-# drives the four macro buffers of its half of the channel. Taken from the
-# port buffer's wire, the branch arrived too late for its offset, and a
-# single root for all eight macros drove 3 mm of wire and was 0.5 ns slower.
+# The roots hang on the port pin itself, ahead of the port buffer. Taken
+# from the port buffer's wire, the branch arrived too late for its offset,
+# and a single root for all eight macros drove 3 mm of wire and was 0.5 ns
+# slower. A root that drove the four macro buffers of its half of the
+# channel itself, over about 2.1 mm, left 0.88 ns of slew at their inputs at
+# ss after routing, so each root drives one branch buffer at the centre of
+# its four macro buffers, over about 1.3 mm, and that buffer drives them.
 set sram_roots {}
 foreach side {west east} {
-    set root [drive_sinks $block $root_buffer sram_clock_root_$side [dict get $side_inputs $side] $port_location]
+    set branch [drive_sinks $block $root_buffer sram_clock_branch_$side [dict get $side_inputs $side]]
+    set root [drive_sinks $block $root_buffer sram_clock_root_$side [list [$branch findITerm A]] $port_location]
     [$root findITerm A] connect $pin_net
     lappend sram_roots $root
 }
@@ -251,11 +253,21 @@ odb::dbNet_destroy $sram_net
 
 # ==== Gate feed ===============================================================
 
-# The gate buffer stands where the tree's root stood and hangs on the port
-# buffer's trunk beside the first branch buffers. At the gates' centroid its
-# wire loaded the trunk and made every plain flop 0.16 ns later.
-set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins $branch_point]
-[$gate_buffer findITerm A] connect $trunk_net
+# The four clock gates lie within about 400 um of each other, 2.1 mm from
+# the pin. Hung on the trunk or on the root's net, the gate buffer's wire
+# loaded that net (0.16 ns later plain flops with the buffer at the gates'
+# centroid), and standing at the tree's root it drove the gates over 700 um,
+# so that the eco round split it and its copies took the trunk to 2.5 mm and
+# 1.57 ns of slew in run deciding_3. The gates get a feed of their own from
+# the pin instead, like the SRAM group: a root at the pin, a branch buffer
+# half-way, and the gate buffer at the gates' centroid, each wire about
+# 1.1 mm.
+set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins]
+lassign [$gate_buffer getLocation] gate_x gate_y
+set gate_branch [drive_sinks $block $root_buffer clk_core_gate_branch [list [$gate_buffer findITerm A]] \
+                     [list [expr {([lindex $port_location 0] + $gate_x) / 2}] [expr {([lindex $port_location 1] + $gate_y) / 2}]]]
+set gate_root [drive_sinks $block $root_buffer clk_core_gate_root [list [$gate_branch findITerm A]] $port_location]
+[$gate_root findITerm A] connect $pin_net
 odb::dbNet_destroy $gate_net
 
 # Legalization moves the freely placed tree buffers, so the trim is measured
@@ -362,12 +374,16 @@ proc offset_error {group reference planned} {
 }
 
 # Each round delays the group roots while the group is early at ss, or the
-# reference roots while it is late. Smaller root buffers are tried first,
-# and if none lands inside the window one clock buffer goes ahead of them. One
-# buffer moves the offset by about 0.2 ns and the sizes differ by up to
-# 0.2 ns, so the size that comes closest to plan is kept, preferring one that
-# does not overshoot. An overshoot would add a buffer ahead of the other
-# side, which for the SRAM group delays the whole core.
+# reference roots while it is late. Where the reference roots drive short
+# wires, as the first branch buffers do, smaller ones are tried first. The
+# roots at the pin drive long wires and keep their size: the smaller SRAM
+# roots that an earlier trim chose left 1.06 to 1.12 ns of slew on their nets
+# at ss in run deciding_3. Otherwise one clock buffer goes ahead of the
+# roots, beside them, driving only them. One buffer moves the offset by about
+# 0.2 ns and the sizes differ by up to 0.2 ns, so the size that comes closest
+# to plan is kept, preferring one that does not overshoot. An overshoot would
+# add a buffer ahead of the other side, which for the SRAM group delays the
+# whole core.
 set trim_sizes {
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
@@ -376,7 +392,7 @@ set trim_sizes {
     sky130_fd_sc_hd__clkbuf_1
 }
 set trim_count 0
-proc trim_offset {label group reference planned group_roots reference_roots offset_window} {
+proc trim_offset {label group reference planned group_roots reference_roots offset_window resize} {
     global trim_sizes trim_count
     set error [offset_error $group $reference $planned]
     for {set step 0} {1} {incr step} {
@@ -390,26 +406,28 @@ proc trim_offset {label group reference planned group_roots reference_roots offs
         set roots [expr {$error < 0 ? $group_roots : $reference_roots}]
         set sign [expr {$error < 0 ? 1 : -1}]
 
-        set root_cells [lmap name $roots {get_cells -of_objects [get_pins $name]}]
-        set root_size [get_property [lindex $root_cells 0] ref_name]
-        set resized ""
-        foreach size [lrange $trim_sizes [lsearch $trim_sizes $root_size]+1 end] {
-            foreach cell $root_cells { replace_cell $cell $size }
-            set trial [offset_error $group $reference $planned]
-            puts [format "  roots as %s: error %.3f ns" $size $trial]
-            if {abs($trial) <= $offset_window} {
-                set resized $size
-                break
+        if {$resize && $sign < 0} {
+            set root_cells [lmap name $roots {get_cells -of_objects [get_pins $name]}]
+            set root_size [get_property [lindex $root_cells 0] ref_name]
+            set resized ""
+            foreach size [lrange $trim_sizes [lsearch $trim_sizes $root_size]+1 end] {
+                foreach cell $root_cells { replace_cell $cell $size }
+                set trial [offset_error $group $reference $planned]
+                puts [format "  roots as %s: error %.3f ns" $size $trial]
+                if {abs($trial) <= $offset_window} {
+                    set resized $size
+                    break
+                }
+                if {$sign * $trial > $offset_window} break
             }
-            if {$sign * $trial > $offset_window} break
+            if {$resized ne ""} {
+                puts "$label trim: roots resized to $resized"
+                set error [offset_error $group $reference $planned]
+                continue
+            }
+            foreach cell $root_cells { replace_cell $cell $root_size }
+            estimate_parasitics -placement
         }
-        if {$resized ne ""} {
-            puts "$label trim: roots resized to $resized"
-            set error [offset_error $group $reference $planned]
-            continue
-        }
-        foreach cell $root_cells { replace_cell $cell $root_size }
-        estimate_parasitics -placement
 
         set anchor [[ord::get_db_block] findInst [lindex [split [lindex $roots 0] /] 0]]
         incr trim_count
@@ -436,18 +454,22 @@ proc trim_offset {label group reference planned group_roots reference_roots offs
 
 # Gated flops against the others. They share the core group's arrival, so
 # their mean may stand 0.10 ns off.
-trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_buffer getName]/A] $main_roots 0.10
+trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_root getName]/A] $main_roots 0.10 1
 
-# SRAM group against the whole core group, delayed on the port pin. The
-# smallest trim step at ss is about 0.15 ns, so the window is 0.08 ns, which
-# leaves 0.07 ns of the 0.15 ns tolerance to routing.
+# SRAM group against the whole core group, delayed on the port pin. A trim
+# buffer moves the offset by 0.15 to 0.23 ns at ss, so the window is 0.10 ns:
+# with 0.08 ns the best trim of the first tree with a branch buffer on each
+# SRAM side (error +0.096 ns) was refused and a buffer went ahead of the
+# whole core. Routing has made the core group later than the estimate, and
+# the eco round trims the SRAM side on the extraction, which can only delay
+# it, so an error on the late side here is the one that routing takes back.
 set sram_roots [lmap root $sram_roots {string cat [$root getName] /A}]
 set core_feeds {}
 foreach iterm [$pin_net getITerms] {
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     if {[$iterm isInputSignal] && $name ni $sram_roots} { lappend core_feeds $name }
 }
-trim_offset sram $sram_pins $core_pins -1.00 $sram_roots $core_feeds 0.08
+trim_offset sram $sram_pins $core_pins -1.00 $sram_roots $core_feeds 0.10 0
 
 # ==== Legalization ============================================================
 

@@ -110,10 +110,11 @@ foreach inst [$block getInsts] {
 # The tree's trim aims at the placement estimate. Routing of the current
 # tree made the core group 0.28 ns later at ss and left the SRAM group as it
 # was, which put the offset 0.1 ns outside its tolerance. The round measures
-# the offset on the extraction, and the trim buffer ahead of the SRAM roots,
-# or the roots themselves, are made smaller below until it lies within
-# 0.05 ns of the plan. Arrivals carry the 5% late derate, so the plan is
-# scaled by it as in the tree stage.
+# the offset on the extraction, and the trim buffer ahead of the SRAM roots
+# is made smaller below until it lies within 0.05 ns of the plan. The roots
+# themselves keep their size: they drive long wires, and as clkbuf_8 they
+# left 1.06 to 1.12 ns of slew on them at ss in run deciding_3. Arrivals
+# carry the 5% late derate, so the plan is scaled by it as in the tree stage.
 set offset_plan   [expr {-1.00 * 1.05}]
 set offset_window 0.05
 set sram_names {}
@@ -165,8 +166,9 @@ global_route -start_incremental
 # ==== SRAM offset trim ========================================================
 
 # Each candidate is tried in turn, from the trim buffer's next smaller size
-# down to clkbuf_1 and then the roots' smaller sizes, and the first that
-# lands inside the window is kept, or else the closest
+# down to clkbuf_1, and the first that lands inside the window is kept, or
+# else the closest. A size that would leave more than 0.5 ns of slew at the
+# roots' inputs at ss is not taken.
 set trim_sizes {
     sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_8
@@ -174,6 +176,7 @@ set trim_sizes {
     sky130_fd_sc_hd__clkbuf_2
     sky130_fd_sc_hd__clkbuf_1
 }
+set trim_slew_limit 0.5
 if {abs($offset_error) > $offset_window} {
     set roots [get_cells sram_clock_root_*]
     set knobs {}
@@ -181,8 +184,20 @@ if {abs($offset_error) > $offset_window} {
     set driver [get_pins -of_objects $feed -filter "direction==output"]
     if {[llength $driver] && [string match clock_trim* [get_full_name [get_cells -of_objects $driver]]]} {
         lappend knobs [list [get_cells -of_objects $driver]]
+    } elseif {$offset_error < -0.10} {
+        # The tree stage needed no trim, and routing has made the SRAM group
+        # early by more than the smallest trim step (0.15 ns at ss): a trim
+        # buffer goes ahead of the roots, beside them, at the largest size,
+        # and is made smaller below
+        set anchor [$block findInst [get_full_name [lindex $roots 0]]]
+        set trim [insert_buffer -buffer_cell [lindex $trim_sizes 0] -load_pins [get_pins sram_clock_root_*/A] \
+                      -location [lmap coordinate [$anchor getLocation] {expr {$coordinate / 1000.0}}] \
+                      -buffer_name clock_trim_eco_${target_stage} -net_name clock_trim_eco_net_${target_stage}]
+        puts [format "eco: trim buffer %s put ahead of the SRAM roots, SRAM offset error %.3f ns" [get_full_name $trim] [offset_error]]
+        lappend knobs [list $trim]
+    } else {
+        puts "eco: no trim buffer ahead of the SRAM roots and the error is within one trim step or late, offset left as it is"
     }
-    lappend knobs $roots
     set sign [expr {$offset_error < 0 ? 1 : -1}]
     set order [expr {$sign > 0 ? $trim_sizes : [lreverse $trim_sizes]}]
     foreach cells $knobs {
@@ -192,6 +207,17 @@ if {abs($offset_error) > $offset_window} {
         set settled 0
         foreach candidate [lrange $order [lsearch $order $original]+1 end] {
             foreach cell $cells { replace_cell $cell $candidate }
+            set slew 0.0
+            foreach cell $cells {
+                set output [get_pins -of_objects $cell -filter "direction==output"]
+                foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+                    set slew [expr {max($slew, [get_property $load slew_max])}]
+                }
+            }
+            if {$slew > $trim_slew_limit} {
+                puts [format "eco: %s as %s leaves %.3f ns of slew, not taken" [get_full_name [lindex $cells 0]] $candidate $slew]
+                break
+            }
             set trial [offset_error]
             puts [format "eco: %s as %s, SRAM offset error %.3f ns" [get_full_name [lindex $cells 0]] $candidate $trial]
             if {abs($trial) < abs($best_error)} {
@@ -258,7 +284,20 @@ foreach name [dict keys $slow_leaves] {
         $iterm disconnect
         $iterm connect $copy_net
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    # A copy at the far sinks' centroid lengthens the wire that feeds the
+    # driver. For the clock-gate driver that wire is the trunk: its copies
+    # took it from 1.6 to 2.5 mm in run deciding_3 and its slew to 1.57 ns.
+    # A driver of clock gates gets its copy beside it, which takes half of
+    # its load.
+    set drives_gates 0
+    foreach sink $moved {
+        if {[string match *dlclkp* [[[[lindex $sink 3] getInst] getMaster] getName]]} { set drives_gates 1 }
+    }
+    if {$drives_gates} {
+        $copy setLocation $leaf_x $leaf_y
+    } else {
+        $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    }
     $copy setPlacementStatus PLACED
     incr split
 }

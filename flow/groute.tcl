@@ -14,11 +14,17 @@ set_wire_parasitics
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Capacity is held back on the lower layers, where pin access crowds, to keep
+# Capacity is held back on met1 and met2, where pin access crowds, to keep
 # detailed routing short. A trial that held back 70% of met1 and 50% of met2
 # still had overflow after 30 extra iterations, so these are the shares of
-# the first run that routed with none.
-foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.15 met4 0.10} {
+# the first run that routed with none. met3 and met4 are held back no more:
+# with 15% and 10% held there, the channel between the SRAM rows ran out of
+# horizontal capacity and 29 nets of the deciding_3 database detoured to more
+# than twice their half-perimeter plus 300 um, under the south macro row and
+# up the gaps between the macros (2.8 mm for a 490 um net, 2.2 ns of slew at
+# ss after extraction). Without it, 4 nets did, and the global route took
+# 3.0 in place of 4.4 minutes.
+foreach {layer adjustment} {met1 0.45 met2 0.35 met3 0.0 met4 0.0} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
