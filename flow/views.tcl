@@ -32,7 +32,60 @@ set ::clock_tree_built 1
 # SDC sources
 if {$view eq "sdc"} {
     read_constraints
-    write_sdc -digits 4 $views/emporia_wvd_$::env(SDC_MODE).sdc
+    set sdc_view $views/emporia_wvd_$::env(SDC_MODE).sdc
+    write_sdc -digits 4 $sdc_view
+
+    # The written constraints lose the comments of the source, so the clk_core
+    # skew schedule goes ahead of them as a table, with the plan and the
+    # offsets that the clock-target check measured on this final database
+    set plan {}
+    set measured {}
+    foreach target_corner {ss tt ff} {
+        set report $reports/clock_targets_$target_corner.txt
+        if {![file exists $report]} {
+            error "$report is missing: run make own-checks on the final database first"
+        }
+        set channel [open $report]
+        set text [read $channel]
+        close $channel
+        if {![regexp {on final\.odb} $text]
+            || ![regexp -line {^SRAM offset \(ns\)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \+- ([0-9.]+)} $text -> value planned tolerance]} {
+            error "$report gives no SRAM offset measured on final.odb"
+        }
+        dict set plan $target_corner $planned
+        dict set measured $target_corner $value
+    }
+    set lines {}
+    lappend lines "# clk_core skew schedule"
+    lappend lines "#"
+    lappend lines "# The clock tree builds these arrivals, and no constraint below sets them."
+    lappend lines "# Offsets are in ns from the mean arrival at the core group: the plan, with"
+    lappend lines "# a tolerance of $tolerance ns, and the offset measured on this block's"
+    lappend lines "# final database with its extracted parasitics, one corner at a time."
+    lappend lines "# clk_mem and pclk have balanced trees without a schedule."
+    lappend lines "#"
+    lappend lines [format "#   %-6s %-34s %6s %6s %6s  %9s %6s %6s  %s" group members "plan ss" tt ff "final ss" tt ff reason]
+    lappend lines [format "#   %-6s %-34s %6s %6s %6s  %9s %6s %6s  %s" core "clk_core registers but the" 0 0 0 0 0 0 reference]
+    lappend lines "#          read capture registers"
+    set row [format "#   %-6s %-34s %6s %6s %6s  %9s %6s %6s  %s" SRAM "clk0 and clk1 of the eight macros" \
+                 [dict get $plan ss] [dict get $plan tt] [dict get $plan ff] \
+                 [dict get $measured ss] [dict get $measured tt] [dict get $measured ff] "read stage"]
+    lappend lines $row
+    set continued "#          and their 256 dout1 capture"
+    lappend lines "[format %-*s [string first "read stage" $row] $continued]gains 1 ns"
+    lappend lines "#          registers"
+    lappend lines "#"
+    lappend lines "# The stage after each read capture gains 1 ns at ss, and paths from"
+    lappend lines "# registers into the macros give up the same 1 ns. The capture registers"
+    lappend lines "# keep their macro's arrival because dout1 holds only until shortly after"
+    lappend lines "# the next rising edge of clk1."
+    lappend lines ""
+    set channel [open $sdc_view]
+    set body [read $channel]
+    close $channel
+    set channel [open $sdc_view w]
+    puts -nonewline $channel "[join $lines \n]\n$body"
+    close $channel
     exit
 }
 

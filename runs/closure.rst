@@ -389,3 +389,108 @@ clock net must therefore check the slew that it causes, and the trunk and
 the SRAM branch need a stage that is placed for slew, not for delay. Both
 cost insertion delay at ss, which the flops' distance from the pin already
 puts above 3.5 ns.
+
+10. Causes of the slew misses of ``deciding_3``
+===============================================
+
+The 71 distinct pins over the 0.75 ns limit in ``deciding_3``'s ss
+``max_slew.rpt`` lie on 21 nets (the sign-off count of 74 includes pins
+listed twice). Each net was measured on the final database with the ss SPEF
+of sign-off: driver, fanout, routed length from the wire decoder,
+half-perimeter (HPWL) of its pins and extracted capacitance. Table 8 gives
+the worst of them.
+
+Table 8. Nets with slew misses, ``deciding_3``, ss
+
+======================================  ===========  ======  ======  =======  =======
+load pin (slew)                         driver       loads   HPWL    routed   C (fF)
+======================================  ===========  ======  ======  =======  =======
+``wire24080/A`` (2.156 ns)              buf_12       1       490     2,771    481.5
+``_50047_/B`` (1.735 ns)                buf_16       2       600     2,466    446.8
+``place19270/A`` (1.601 ns)             buf_12       12      815     2,570    445.3
+gate buffer copy (1.568 ns)             clkbuf_16    8       2,304   2,491    467.9
+``_44451_/B`` (1.448 ns)                buf_12       2       388     2,174    384.4
+``_76359_/B1`` (1.391 ns)               buf_12       1       769     2,557    443.1
+``_76253_/A`` (1.287 ns)                buf_12       6       400     2,370    375.6
+``u_bb0_clock_macro/A`` (1.253 ns)      clkbuf_8     6       1,831   2,109    413.9
+``u_lb1_clock_macro/A`` (1.144 ns)      clkbuf_8     4       1,853   2,272    432.6
+``wire25228/A`` (0.942 ns)              buf_12       1       619     1,549    306.1
+``u_lb1.u_sram/din0[25]`` (0.760 ns)    buf_12       1       472     1,045    220.4
+======================================  ===========  ======  ======  =======  =======
+
+Lengths are in um. Loads count antenna diodes.
+
+Two causes stand out.
+
+- Three are clock nets whose length matches their pins: the trunk and the
+  two SRAM root nets of section 8, 2.1 to 2.5 mm on one buffer.
+- Sixteen of the eighteen data nets are routed at 2 to 5.7 times their
+  half-perimeter. Their wires run under the south macro row along the die
+  edge and up the 60 um gaps between the macros, around the channel between
+  the macro rows. The global route's guides of these nets already take that
+  way, so the detour is the global router's. Design repair keeps a maximum
+  size driver on them, since its own estimate of the net is the short one.
+
+The channel carries most of the block's horizontal wiring, on met1 and met3.
+``groute.tcl`` held back 15% of met3 and 10% of met4 there as everywhere.
+Global routes of ``deciding_3``'s database before the groute stage
+(``shift_repair``) were run with three settings of the layer adjustments,
+and with met5 as a signal layer, which the requirements do not allow
+(requirements, "Floorplan": signals route on met1 to met4), only
+to see where the capacity is short. A net counts as a detour when its guides
+are longer than twice its half-perimeter plus 300 um. ``scripts/route_detours.tcl``
+makes these figures (``STAGE=shift_repair THREADS=4 ADJUSTMENTS=...``).
+
+Table 9. Global route of ``deciding_3/shift_repair``, four threads
+
+======================================  =======  =========  ==========  ========
+held back on met1 / met2 / met3 / met4  detours  nets over  wirelength  runtime
+                                                 800 um     (mm)
+======================================  =======  =========  ==========  ========
+0.45 / 0.35 / 0.15 / 0.10 (as was)      29       283        3,706       4:26
+0.30 / 0.20 / 0.05 / 0.05               5        237        3,599       2:31
+0.45 / 0.35 / 0.00 / 0.00 (taken)       4        244        3,614       2:58
+as was, with met5 (not allowed)         4        240        3,622       1:11
+======================================  =======  =========  ==========  ========
+
+Holding back nothing on met3 and met4 removed the detours as well as a
+fifth routing layer would, and keeps met1 and met2 held back as before, so
+detailed routing's pin access is not crowded more. It was taken
+(``fe2ebf1``).
+
+The clock nets were rebuilt in ``cts.tcl`` so that no clock buffer drives
+more than about 1.3 mm:
+
+- the tree builder's root stays, and the port buffer drives the 1.2 mm to
+  it alone (section 7 had removed it to save 0.35 ns of insertion delay);
+- each SRAM root at the pin drives one branch buffer at the centre of its
+  four macro buffers;
+- the four clock gates get a feed of their own from the pin: a root, a
+  branch buffer half-way and the gate buffer at the gates' centroid, since
+  the gate buffer beside the tree's root drove them over 700 um and the eco
+  round's copies of it lengthened the trunk;
+- the trims no longer resize roots at the pin, and the eco round trims only
+  the trim buffer, refusing a size that leaves more than 0.5 ns of slew.
+
+Table 10 gives the tree at global route on the stitched database of
+``deciding_3`` (global-route estimates with the fitted layer RC, which
+section 8 found to follow the extraction on clock nets).
+
+Table 10. Tree of ``fe2ebf1`` at global route, ss
+
+======================================  ===============================
+figure                                  ``fe2ebf1``
+======================================  ===============================
+worst clock-net input slew              0.554 ns (root; trunk of
+                                        ``deciding_2``: 0.99 ns)
+SRAM branch / macro buffer inputs       0.41-0.51 / 0.42-0.45 ns
+gate branch / gate buffer inputs        0.39 / 0.36 ns
+mean / latest ``clk_core`` arrival      3.786 / 4.162 ns
+trims (placement estimates)             none (gate -0.038, SRAM
+                                        +0.014 ns)
+setup / hold at global route            +0.23 / +0.10 ns
+======================================  ===============================
+
+Keeping the root costs insertion delay: the mean arrival on placement
+estimates rose from 3.43 to 3.71 ns. The insertion-delay target stays
+missed and listed in ``signoff/pending``.
