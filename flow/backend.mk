@@ -66,10 +66,15 @@ gds:        $(FLOW_BUILD)/final.gds
 
 # ==== Clock targets ===========================================================
 
+# Every corner is measured even when one misses, so that the report of each
+# is written: the tt and ff figures of the last build were lost behind its
+# miss at ss
 clock-targets: $(CLOCK_DB)
-	@for corner in ss tt ff; do \
-	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/clock_targets.tcl || exit 1; \
-	done
+	@failed=0; \
+	for corner in ss tt ff; do \
+	    CLOCK_DB=$(CLOCK_DB) CORNER=$$corner $(OPENROAD) scripts/clock_targets.tcl || failed=1; \
+	done; \
+	exit $$failed
 
 # A plan of -0.50 ns at ss lies far outside the window, so the script must fail
 test-clock-targets: $(CLOCK_DB)
