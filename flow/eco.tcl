@@ -324,6 +324,51 @@ set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clk
 set_dont_use $weak_buffers
 repair_electrical -slew_margin 10 -cap_margin 10
 unset_dont_use $weak_buffers
+
+# ==== Drivers of remaining misses =============================================
+
+# Design repair finds a miss on the extracted wires but sizes and buffers the
+# net on its own estimate, which is shorter where the route detours: in the
+# second round of deciding_4, u_lb1.u_sram/din0[29] stayed at 0.76 ns behind
+# a buf_12, over 1,063 um of wire for a half-perimeter of 468 um. The driver
+# of a pin that still misses is made one size larger, up to the largest, on
+# the same wires. Clock nets are left to the tree.
+set larger_sizes {
+    buf_1 buf_2 buf_2 buf_4 buf_4 buf_6 buf_6 buf_8 buf_8 buf_12 buf_12 buf_16
+    clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
+}
+set upsized_drivers {}
+foreach corner {ss tt ff} {
+    tee -quiet -variable remaining_log [list report_check_types -max_slew -violators -corner $corner]
+    foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $remaining_log] {
+        # A bus pin of a macro is found by its name as reported, a pin of a
+        # register named after a bus bit by the name with its brackets
+        # escaped
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+        if {[llength $pin] != 1} {
+            puts "eco: $name is over the slew limit at $corner and was not found"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set cell_name [get_full_name $cell]
+        if {[lsearch -exact $upsized_drivers $cell_name] >= 0} continue
+        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+        set master [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]
+        if {![dict exists $larger_sizes $master]} continue
+        set slew_before [get_property $pin slew_max]
+        replace_cell $cell sky130_fd_sc_hd__[dict get $larger_sizes $master]
+        lappend upsized_drivers $cell_name
+        puts [format "eco: %s at %.3f ns at %s, %s made %s from %s: %.3f ns" $name $slew_before $corner \
+                  $cell_name [dict get $larger_sizes $master] $master [get_property $pin slew_max]]
+    }
+}
+puts "eco: [llength $upsized_drivers] drivers of remaining slew misses made larger"
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 
@@ -445,12 +490,21 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set route_arguments [list -output_drc $reports/${target_stage}_drc.rpt -drc_report_iter_step 5 -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -variable route_log [list detailed_route {*}$route_arguments]} message]} break
+    # The router stops on the first such pin, and in the eco round of
+    # deciding_4's scripts a new pin came up on each of three attempts, so
+    # the wires within 10 um of the named cell are removed too, and up to
+    # eight attempts are made
     set boxes {}
     foreach {line cell} [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $route_log] {
         set inst [$block findInst $cell]
-        if {$inst ne "NULL"} { lappend boxes [$inst getBBox] }
+        if {$inst eq "NULL"} continue
+        set cell_box [$inst getBBox]
+        set box [odb::Rect]
+        $box init [expr {[$cell_box xMin] - 10000}] [expr {[$cell_box yMin] - 10000}] \
+                  [expr {[$cell_box xMax] + 10000}] [expr {[$cell_box yMax] + 10000}]
+        lappend boxes $box
     }
-    if {$attempt == 4 || ![llength $boxes]} {
+    if {$attempt == 8 || ![llength $boxes]} {
         error "detailed route failed: $message"
     }
     puts "eco: route attempt $attempt stopped on [llength $boxes] pins, [clear_wires_over $block $boxes $bin] wires cleared"
