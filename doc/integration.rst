@@ -20,8 +20,8 @@ SDC of both modes. Ports and registers are given in the Emporia-WVD interface
 specification.
 
 The block is not signed off. Every figure in these notes names the run that
-made it, so far ``routed_3``, and is replaced by that of the deciding run
-when the views are built from it. Figures that rest on the typical-only SRAM
+made it: ``deciding_4`` where its views and own checks were tabulated, and
+``routed_3`` in the tables that were not yet taken again. Figures that rest on the typical-only SRAM
 models are marked as estimates.
 
 Placement
@@ -177,40 +177,40 @@ ports                           clock     delay outside the block    period
 ==============================  ========  =========================  ========
 
 Table 6 gives the block's own figures at each input group, as the timing
-models of run ``routed_3`` state them. Setup and hold are counted from an
+models of run ``deciding_4`` state them. Setup and hold are counted from an
 ideal clock edge at the clock pin, and each is the worst port of its group.
 The reset pins have setup arcs only, since they have no hold check.
 
-Table 6. Input timing of the models, run ``routed_3`` (ns)
+Table 6. Input timing of the models, run ``deciding_4`` (ns)
 
 ==================  ========  ========  ========  ========  ========
 group               clock     setup ss  hold ss   setup ff  hold ff
 ==================  ========  ========  ========  ========  ========
-``s_axis_t*``       clk_mem   1.670     0.047     0.465     0.119
-``m_axis_tready``   clk_mem   3.616     -0.943    1.037     -0.191
-``apb_*``           pclk      4.390     -0.220    1.221     -0.018
-``scan_in`` 0-5     clk_core  -1.093    2.299     -0.515    0.927
-``scan_in`` 6       clk_mem   0.178     0.137     -0.040    0.105
-``scan_in`` 7       pclk      1.434     -0.897    0.364     -0.259
-resets              clk_core  -1.746    -         -0.652    -
-resets              clk_mem   0.288     -         0.087     -
-resets              pclk      0.077     -         0.024     -
+``s_axis_t*``       clk_mem   1.531     0.606     0.382     0.314
+``m_axis_tready``   clk_mem   2.249     0.011     0.587     0.091
+``apb_*``           pclk      4.102     -0.089    1.104     0.027
+``scan_in`` 0-5     clk_core  -0.756    2.316     -0.424    0.885
+``scan_in`` 6       clk_mem   0.193     0.166     -0.029    0.131
+``scan_in`` 7       pclk      1.464     -0.927    0.373     -0.269
+resets              clk_core  -2.219    -         -0.855    -
+resets              clk_mem   0.215     -         0.074     -
+resets              pclk      0.104     -         0.033     -
 ==================  ========  ========  ========  ========  ========
 
 Table 7 gives the clock-to-output figures at a 10 fF load. The models hold
 the latest clock-to-output only, so the least one is given from the block's
 own paths on the extracted database, for the chip's hold checks.
 
-Table 7. Output timing, run ``routed_3`` (ns)
+Table 7. Output timing, run ``deciding_4`` (ns)
 
 ==================  ========  ==========  ==========  ==========  ==========
 group               clock     latest ss   least ss    latest ff   least ff
                               (model)     (block)     (model)     (block)
 ==================  ========  ==========  ==========  ==========  ==========
-``s_axis_tready``   clk_mem   5.203       3.219       1.731       1.162
-``m_axis_t*``       clk_mem   2.835       2.124       0.999       0.768
-``apb_*``           pclk      4.134       1.962       1.438       0.680
-``irq``             pclk      1.887       1.760       0.657       0.625
+``s_axis_tready``   clk_mem   5.415       3.332       1.756       1.228
+``m_axis_t*``       clk_mem   3.071       2.175       1.082       0.788
+``apb_*``           pclk      4.189       1.971       1.403       0.688
+``irq``             pclk      1.927       1.813       0.666       0.642
 ==================  ========  ==========  ==========  ==========  ==========
 
 ``apb_prdata`` and ``apb_pslverr`` also depend on ``apb_psel`` and
@@ -257,19 +257,22 @@ registers of the SRAM group, which run about 1 ns ahead of the core flops, so
 Skew schedule
 =============
 
-The ``clk_core`` tree has two groups of sinks with planned arrivals. The SDC
-states the same table beside its clock constraints. Offsets are from the mean
-arrival at the core group, and Table 9 gives the plan and the offsets that
-the clock script measured on the routed tree of run ``routed_3``.
+The ``clk_core`` tree has two groups of sinks with planned arrivals. The
+hand-off SDC of each mode (``make views``) opens with the same table, filled
+from the clock script's reports on the same final database; the source SDC
+in ``constraints/`` gives the plan, and its measured column still gives run
+``routed_3``. Offsets are from the mean arrival at the core group, and
+Table 9 gives the plan and the offsets that the clock script measured on the
+routed tree of run ``deciding_4``.
 
 Table 9. Skew schedule of ``clk_core`` (ns)
 
 =====  ===================================  ======================  ========================  =====================================
-group  members                              plan ss / tt / ff       routed_3 ss / tt / ff     reason
+group  members                              plan ss / tt / ff       deciding_4 ss / tt / ff   reason
 =====  ===================================  ======================  ========================  =====================================
 core   every ``clk_core`` register but the  0 / 0 / 0               0 / 0 / 0                 reference
        read capture registers
-SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.006 / -0.595 / -0.397  the stage after each read capture
+SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.009 / -0.562 / -0.379  the stage after each read capture
        macros and their 256 ``dout1``                                                         gains 1 ns at ss
        capture registers
 =====  ===================================  ======================  ========================  =====================================
@@ -278,12 +281,13 @@ Paths from registers into the macros give up the same 1 ns of the 12.345 ns
 period. The capture registers share their macro's arrival because ``dout1``
 holds only until shortly after the next rising edge of ``clk1``.
 
-The measured offsets are those of the clock script on the SPEF of run
-``deciding_3``, each within its window. The same measurement gives 4.168 ns
-of insertion delay at ss against the 3.5 ns target, 0.589 ns of core group
-skew and 0.229 ns of SRAM group skew. tt and ff meet every target. The other
-tables of this note still give run ``routed_3``, whose views were the last
-to be tabulated. The views of ``deciding_3`` pass the same 28 checks.
+The measured offsets are those of the clock script on the extracted SPEF of
+run ``deciding_4``, each within its window. The same measurement gives
+4.102 ns of insertion delay at ss against the 3.5 ns target, 0.585 ns of
+core group skew and 0.205 ns of SRAM group skew; tt and ff meet every
+target. Tables 6, 7, 9 and 10 give run ``deciding_4``; Tables 2, 3, 4 and 8
+still give run ``routed_3``. The views of ``deciding_4``'s final database
+pass the 28 checks of ``make views``.
 
 SRAM views
 ==========
@@ -292,17 +296,17 @@ The kit has a typical view only of the macro (tt, 1.8 V, 25 C). The sign-off
 constraints derate the macro's arcs by 10% at every corner, and the project's
 SRAM timing script also times every macro arc with delays, setup and hold
 scaled by 1.8 at ss and 0.7 at ff. Table 10 gives that result for run
-``routed_3``. Its figures are estimates.
+``deciding_4``. Its figures are estimates.
 
-Table 10. SRAM paths at scaled views, run ``routed_3`` (estimates)
+Table 10. SRAM paths at scaled views, run ``deciding_4`` (estimates)
 
 ======  =====  ========  ========  ==================================
 corner  check  path      slack     worst end
 ======  =====  ========  ========  ==================================
-ss      setup  into      5.365 ns  ``u_lb0.u_sram/din0[22]``
-ss      setup  out of    3.034 ns  ``bb_read_data[117]_reg/D``
-ff      hold   into      0.601 ns  ``u_ob1.u_sram/addr1[5]``
-ff      hold   out of    6.401 ns  ``lb0_read_data[25]_reg/D``
+ss      setup  into      2.419 ns  ``u_lb0.u_sram/din0[28]``
+ss      setup  out of    2.291 ns  ``lb0_read_data[12]_reg/D``
+ff      hold   into      0.474 ns  ``u_ob0.u_sram/addr1[2]``
+ff      hold   out of    6.381 ns  ``ob1_read_data[27]_reg/D``
 ======  =====  ========  ========  ==================================
 
 The SRAM power in the IR figure is the typical view's own and is an estimate
