@@ -286,8 +286,10 @@ run ``deciding_4``, each within its window. The same measurement gives
 4.102 ns of insertion delay at ss against the 3.5 ns target, 0.585 ns of
 core group skew and 0.205 ns of SRAM group skew; tt and ff meet every
 target. Tables 6, 7, 9 and 10 give run ``deciding_4``; Tables 2, 3, 4 and 8
-still give run ``routed_3``. The views of ``deciding_4``'s final database
-pass the 28 checks of ``make views``.
+still give run ``routed_3``. The views were built from the final database
+of ``seeded_4``, a second build of the same commit whose final database is
+byte-identical to ``deciding_4``'s, and pass the 28 checks of
+``make views``.
 
 SRAM views
 ==========

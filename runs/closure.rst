@@ -494,3 +494,82 @@ setup / hold at global route            +0.23 / +0.10 ns
 Keeping the root costs insertion delay: the mean arrival on placement
 estimates rose from 3.43 to 3.71 ns. The insertion-delay target stays
 missed and listed in ``signoff/pending``.
+
+11. Results of ``seeded_4`` and ``deciding_4``
+==============================================
+
+``deciding_4`` ran ``make signoff`` in a fresh checkout of ``fe2ebf1`` with
+an empty build folder. ``seeded_4`` ran it in another checkout of the same
+commit with the stages up to scan stitching taken from ``deciding_3``,
+whose stage keys they match, so that its results came about an hour
+earlier. From the tree stage on, both builds wrote byte-identical databases
+(``groute.odb``, ``final.odb`` and ``final.v`` compared by MD5); their GDS
+files differ only in the date fields of the library and structure headers.
+The figures below are therefore those of both.
+
+The first eco round found 40 slew and capacitance misses on the extracted
+detailed route (197 in ``deciding_3``), the worst at 1.07 ns (2.16 ns), no
+slow clock leaf, and an SRAM offset error of -0.213 ns, since the tree had
+needed no trim: the round put a trim buffer ahead of the SRAM roots, which
+left an error of +0.004 ns. It changed 47 cells and routed 220 nets again;
+the router stopped twice on a pin without access point (DRT-1231,
+``RESET_B`` of two flops) and routed on the third attempt. The second round
+found 6 misses and changed 8 cells. The flow's last report, on its own
+extraction, showed one pin over the limit.
+
+Table 11. ``deciding_3`` and ``deciding_4``, ss unless stated
+
+=====================================  ======================  ======================
+figure                                 ``deciding_3``          ``deciding_4``
+=====================================  ======================  ======================
+sign-off verdict                       OPEN: electrical,       OPEN: electrical,
+                                       record                  record
+slew pins over, ss / tt / ff           74 / 48 / 17            1 / 0 / 0
+worst slew                             2.156 ns                0.7602 ns
+                                       (``wire24080/A``)       (``u_lb1.u_sram/din0[29]``)
+setup, func / shift                    +0.418 / +0.358 ns      +0.413 / +0.371 ns
+hold, ff                               +0.078 ns               +0.074 ns
+``clk_core`` insertion, ss / tt / ff   4.168 / 2.373 / 1.547   4.102 / 2.339 / 1.548 ns
+SRAM offset, ss / tt / ff              -1.006 / -0.595 /       -1.009 / -0.562 / -0.379 ns
+                                       -0.397 ns
+core group skew, ss                    0.589 ns                0.585 ns
+SRAM group skew, ss                    0.229 ns                0.205 ns
+hold buffers                           1.8%                    1.5%
+cell area                              651,241 um2             647,752 um2
+power / IR drop (estimates)            110.1 mW / 0.82%        110.1 mW / 0.82%
+=====================================  ======================  ======================
+
+The pin left over is a write-data input of the LB1 macro. Its buf_12 driver
+stands in the channel 468 um (half-perimeter) from the pin, and the route
+takes 1,063 um, along the macro's top edge where its pins crowd. Design
+repair in the second round judged the pin on the extraction (0.76 ns) and
+left the net, because it sizes on its own estimate of the net, which shows no
+miss. The eco round now makes the driver of a pin that still misses after
+design repair one size larger, on the same wires. On the final database of
+``deciding_4`` that step alone takes this pin from 0.760 to 0.711 ns at ss.
+Section 12 gives the first build with it.
+
+The insertion delay at ss stays 0.6 ns over its target, with the tree's root
+kept for slew (section 10). The own checks' clock-target step stopped after
+its miss at ss, so the tt and ff reports were made by hand with the same
+script on the same database; the step now measures every corner before it
+fails.
+
+12. The eco round's upsizing step, ``upsize_4``
+===============================================
+
+``upsize_4`` took the detailed route of ``seeded_4`` and ran the eco rounds
+of ``a95604c``. Its first round found the same 40 misses, made the same
+repairs, and then read the misses that remained on the extracted wires:
+three pins, each behind a ``buf_12`` that it made ``buf_16``
+(``u_bb3.u_sram/addr0[6]`` 0.847 -> 0.801 ns, ``u_lb1.u_sram/din0[29]``
+0.760 -> 0.711 ns, ``u_bb3.u_sram/addr0[8]`` 0.753 -> 0.704 ns at ss, on
+the same wires). The round changed 50 cells where ``seeded_4``'s changed
+47, and its first route attempt stopped on a pin without access point as
+before; it then cleared 90 wires within 10 um of the cell. The build was
+stopped by hand in the second attempt, to leave the machine to the
+sign-off runs of ``seeded_4`` and ``deciding_4``, so no figure of a
+finished build with this step exists yet. A first try of the step had
+overwritten the round's record of unchanged cells with a slew figure and
+marked every cell as changed (111,838 cells, 58,872 nets to route); it was
+stopped at once, and the variable was renamed before the commit.

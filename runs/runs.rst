@@ -179,6 +179,42 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF OPEN, slew open (74 pins at ss), insertion 4.168 ns at ss, 47.93% of the L-shaped core
+   * - ``route_trials``
+     - ``fe2ebf1`` (``scripts/route_detours.tcl``)
+     - global route of ``deciding_3``'s ``shift_repair`` database, four settings
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - detours (guides over twice the half-perimeter plus 300 um): 29 with 15% of met3 and 10% of met4 held back, 4 with none
+   * - ``seeded_4``
+     - ``fe2ebf1``, synthesis to stitching of ``deciding_3`` (same stage keys)
+     - GDS and the whole sign-off
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - SIGNOFF OPEN: slew 1 pin at ss (``u_lb1.u_sram/din0[29]``, 0.7602 ns), record; databases equal ``deciding_4``'s from the tree stage on
+   * - ``deciding_4``
+     - ``fe2ebf1``, empty build folder, fresh checkout
+     - GDS and the whole sign-off
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - SIGNOFF OPEN, slew 1 pin at ss (0.7602 ns) and record (file of ``routed_2``); own checks pass but insertion 4.102 ns at ss; 47.88% of the L-shaped core
+   * - ``upsize_4``
+     - ``fe2ebf1`` with the eco round of ``a95604c``, detailed route of ``seeded_4``
+     - first eco round, stopped by hand in its second route attempt
+     - -
+     - -
+     - -
+     - -
+     - -
+     - three drivers made larger on the extracted wires (``din0[29]`` 0.760 -> 0.711 ns); not finished
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
