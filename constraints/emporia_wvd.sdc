@@ -38,15 +38,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ==== clk_core skew schedule ==================================================
 
 # The clock tree builds these arrivals, and no constraint in this file sets
-# them. Offsets are in ns from the mean arrival at the core group, planned and
-# as measured on the routed tree of run routed_3 with extracted parasitics.
-# clk_mem and pclk have balanced trees without a schedule.
+# them. Offsets are in ns from the mean arrival at the core group, as planned.
+# The hand-off SDC that `make views` writes opens with the same table and the
+# offsets measured on the database that it is written from, with extracted
+# parasitics. clk_mem and pclk have balanced trees without a schedule.
 #
-#   group  members                           plan ss    tt     ff   routed_3 ss      tt      ff   reason
-#   core   clk_core registers but the             0      0      0             0       0       0   reference
+#   group  members                           plan ss    tt     ff   reason
+#   core   clk_core registers but the             0      0      0   reference
 #          read capture registers
-#   SRAM   clk0 and clk1 of the eight macros  -1.00  -0.57  -0.39        -0.872  -0.517  -0.366   read stage
-#          and their 256 dout1 capture                                                            gains 1 ns
+#   SRAM   clk0 and clk1 of the eight macros  -1.00  -0.57  -0.39   read stage
+#          and their 256 dout1 capture                              gains 1 ns
 #          registers
 #
 # The stage after each read capture (dequantizer, line-buffer and output-buffer
@@ -54,9 +55,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # same 1 ns of the 12.345 ns period. The capture registers keep their macro's
 # arrival because dout1 holds only until shortly after the next rising edge of
 # clk1. The tt and ff offsets follow the delay of the clock buffers that build
-# the offset. The routed_3 figures are from its extracted SPEF, on which the
-# same tree misses its insertion delay (4.715 ns at ss) and core skew
-# (1.016 ns) targets.
+# the offset. Each offset may lie within 0.15 ns of its plan, at every corner.
 
 # ==== Test controls ===========================================================
 
