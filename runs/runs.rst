@@ -215,6 +215,15 @@ Table 1. Runs
      - -
      - -
      - three drivers made larger on the extracted wires (``din0[29]`` 0.760 -> 0.711 ns); not finished
+   * - ``preview_5``
+     - ``e5d75a1``, stages up to detailed route of ``deciding_4`` (same keys)
+     - GDS, then sign-off up to LVS; the machine was shut down before the verdict
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - -
+     - both eco rounds finished: 3 drivers made larger, 10 cells changed in round 2, SRAM offset error 0.006 ns, no slew or capacitance miss in the flow's last report; equivalence and LVS passed
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
