@@ -573,3 +573,88 @@ finished build with this step exists yet. A first try of the step had
 overwritten the round's record of unchanged cells with a slew figure and
 marked every cell as changed (111,838 cells, 58,872 nets to route); it was
 stopped at once, and the variable was renamed before the commit.
+
+13. Results of ``deciding_5``
+=============================
+
+``preview_5`` took the stages up to detailed routing of ``deciding_4``
+(commit ``e5d75a1``, the same stage keys) and ran both eco rounds with the
+upsizing step, the finish stage and the GDS. Its sign-off had passed the
+equivalence and LVS checks when the machine was shut down, so it has no
+verdict. ``deciding_5`` then ran ``make signoff`` in a fresh checkout of
+``4f52f9e`` with an empty build folder on a new machine of the same kind.
+The flow took 1 h 39 min from synthesis to GDS and the whole run 2 h 15 min.
+Table 12 gives the stage times.
+
+Table 12. Stage times, ``deciding_5``
+
+==================  ========
+stage               time s
+==================  ========
+synthesis           63
+placement           751
+repair and detail   96
+scan stitching      148
+tree and repairs    227
+global route        233
+detailed route      1,901
+extraction          55
+eco round 1         1,383
+eco round 2         833
+==================  ========
+
+The first eco round found the 40 slew and capacitance misses of
+``deciding_4`` and made the same repairs and SRAM trim (offset error
+-0.213 ns before, +0.004 ns after). The upsizing step then made three
+``buf_12`` drivers ``buf_16``, as in ``upsize_4``. 50 cells were new,
+resized or moved and 236 nets were routed again. The router stopped twice on
+a ``RESET_B`` pin without access point (DRT-1231), cleared 90 and then 83
+wires near the cell, and routed on the third attempt. The second round found
+6 misses, changed 10 cells and routed 34 nets again. The flow's last report
+lists no slew or capacitance miss.
+
+Sign-off of ``deciding_5`` gave SIGNOFF FAIL with 28 checks passed, and the
+only failure was the pending list itself::
+
+    FAIL  electrical   19 of 20 items passed, 532 s
+            fail pending/slew/*: nothing fails under the pending row
+            emporia_wvd:electrical:slew/*: remove the row
+
+The slew row of ``deciding_4`` was therefore removed in ``bfda012``.
+Table 13 compares the two runs.
+
+Table 13. ``deciding_4`` and ``deciding_5``, ss unless stated
+
+=====================================  ======================  ======================
+figure                                 ``deciding_4``          ``deciding_5``
+=====================================  ======================  ======================
+sign-off verdict                       OPEN: electrical,       FAIL: pending row
+                                       record                  without a miss
+slew pins over, ss / tt / ff           1 / 0 / 0               0 / 0 / 0
+worst slew, ss                         0.7602 ns               0.7483 ns
+                                       (``u_lb1.u_sram/        (``u_bb3.u_sram/
+                                       din0[29]``)             addr1[3]``)
+setup, func / shift                    +0.413 / +0.371 ns      +0.413 / +0.371 ns
+hold, ff                               +0.074 ns               +0.074 ns
+``clk_core`` insertion, ss / tt / ff   4.102 / 2.339 / 1.548   4.102 / 2.339 / 1.548 ns
+SRAM offset, ss / tt / ff              -1.009 / -0.562 /       -1.011 / -0.563 /
+                                       -0.379 ns               -0.379 ns
+core and SRAM group skew, ss           0.585 / 0.205 ns        0.584 / 0.205 ns
+hold buffers                           1.5%                    1.5%
+cell area                              647,752 um2             647,789 um2
+power / IR drop (estimates)            110.1 mW / 0.82%        110.1 mW / 0.82%
+record against ``runs/signoff.csv``    failed (old file)       16 of 16 within 2%
+=====================================  ======================  ======================
+
+The worst slew pin now stands 1.7 ps inside the limit. It is an ``addr1``
+input of the BB3 macro. Design repair in the eco rounds works with a 10%
+margin but sizes on its own estimate of the net, and the upsizing step acts
+only on pins over the limit itself, so neither changed this net. The margin
+is thin, and a later change near BB3 can bring the pin back over. Signal wire
+is 2.71 m: 875 mm on met1, 905 mm on met2, 810 mm on met3 and 117 mm on
+met4.
+
+The insertion delay at ss is unchanged at 4.102 ns. That figure includes
+the SDC's ``buf_2`` driver at the clock pin. The ss timing model, which
+counts from an ideal edge at the pin, carries 3.655 ns as the longest clock
+tree path, so the tree alone is also over the 3.5 ns target.

@@ -224,6 +224,15 @@ Table 1. Runs
      - 0
      - -
      - both eco rounds finished: 3 drivers made larger, 10 cells changed in round 2, SRAM offset error 0.006 ns, no slew or capacitance miss in the flow's last report; equivalence and LVS passed
+   * - ``deciding_5``
+     - ``4f52f9e``, empty build folder, fresh checkout, new machine
+     - GDS and the whole sign-off in 2 h 15 min
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - SIGNOFF FAIL, 28 checks passed; electrical failed only on its pending slew row, under which nothing failed (0 pins over, worst 0.7483 ns at ss); record passed; own checks pass but insertion 4.102 ns at ss; views 28 of 28
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

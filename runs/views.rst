@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. views.rst: hand-off views of runs routed_3 and deciding_4
+.. views.rst: hand-off views of the routed runs
 .. ===========================================================================
 
 =========================================
@@ -266,3 +266,49 @@ origin           0, 0              0, 0                0, 0
 notch corner     -                 -                   2107.95, 1274.59
 keep-out corner  2087.95, 1254.59  no metal beyond it  2087.95, 1254.59
 ===============  ================  ==================  ================
+
+
+Views of ``deciding_5``
+=======================
+
+``make views`` ran on the final database of ``deciding_5`` (commit
+``4f52f9e``) in the same checkout and build folder, and all 28 checks
+passed. The hand-off SDC gives the offsets measured on that database,
+-1.011, -0.563 and -0.379 ns at ss, tt and ff. The pin stretches and the
+LEF against the GDS are those of ``deciding_4``. The model table of the
+record follows, copied unchanged. Against ``deciding_4`` only the
+``clk_core`` reset setup (-2.221 ns at ss) and the ``clk_core`` scan input
+setup (-0.757 and -0.425 ns) moved, by 1 to 2 ps.
+
+Model against block timing (ns, worst port of each group)
+
+===============  ========  ===================  ========  ========  ========  ========
+group            clock     figure               model ss  block ss  model ff  block ff
+===============  ========  ===================  ========  ========  ========  ========
+apb inputs       pclk      hold                 -0.089    -0.089    0.027     0.027
+apb inputs       pclk      setup                4.102     4.102     1.104     1.104
+apb outputs      pclk      clock to output max  4.189     4.144     1.403     1.384
+apb outputs      pclk      clock to output min  -         1.971     -         0.688
+clock insertion  clk_core  max clock tree path  3.655     -         1.379     -
+clock insertion  clk_mem   max clock tree path  1.299     -         0.508     -
+clock insertion  pclk      max clock tree path  0.774     -         0.311     -
+irq              pclk      clock to output max  1.927     1.881     0.666     0.648
+irq              pclk      clock to output min  -         1.813     -         0.642
+m_axis outputs   clk_mem   clock to output max  3.071     3.017     1.082     1.058
+m_axis outputs   clk_mem   clock to output min  -         2.175     -         0.788
+m_axis_tready    clk_mem   hold                 0.011     0.011     0.091     0.091
+m_axis_tready    clk_mem   setup                2.249     2.249     0.587     0.587
+resets           clk_core  setup                -2.221    -2.221    -0.855    -0.855
+resets           clk_mem   setup                0.215     0.215     0.074     0.074
+resets           pclk      setup                0.104     0.104     0.033     0.033
+s_axis inputs    clk_mem   hold                 0.606     0.606     0.314     0.314
+s_axis inputs    clk_mem   setup                1.531     1.531     0.382     0.382
+s_axis_tready    clk_mem   clock to output max  5.415     5.395     1.756     1.747
+s_axis_tready    clk_mem   clock to output min  -         3.332     -         1.228
+scan_in          clk_core  hold                 2.316     2.316     0.885     0.885
+scan_in          clk_core  setup                -0.757    -0.757    -0.425    -0.425
+scan_in          clk_mem   hold                 0.166     0.166     0.131     0.131
+scan_in          clk_mem   setup                0.193     0.193     -0.029    -0.029
+scan_in          pclk      hold                 -0.927    -0.927    -0.269    -0.269
+scan_in          pclk      setup                1.464     1.464     0.373     0.373
+===============  ========  ===================  ========  ========  ========  ========
