@@ -19,10 +19,11 @@ GDS, an abstract LEF, Liberty models at ss and ff, a netlist, SPEF and the
 SDC of both modes. Ports and registers are given in the Emporia-WVD interface
 specification.
 
-The block is not signed off. Every figure in these notes names the run that
-made it: ``deciding_4`` where its views and own checks were tabulated, and
-``routed_3`` in the tables that were not yet taken again. Figures that rest on the typical-only SRAM
-models are marked as estimates.
+Every figure in these notes is from run ``deciding_6``, one ``make signoff`` from
+an empty build folder, and from ``make views`` on its final database.
+Its sign-off passed, and the project's own checks passed except the
+``clk_core`` insertion delay at ss (section 6). Figures that rest on the
+typical-only SRAM models are marked as estimates.
 
 Placement
 =========
@@ -65,9 +66,9 @@ Pins
 Signal pins sit on the west edge on met3 (1.20 x 0.30 um) and on the south
 edge on met2 (0.14 x 0.56 um), and no pin lies on a notch edge or in the
 keep-out band. Table 2 gives each stretch of pins as found in the views of
-run ``routed_3``, from the first to the last pin centre along the edge.
+run ``deciding_6``, from the first to the last pin centre along the edge.
 
-Table 2. Pin stretches, run ``routed_3``
+Table 2. Pin stretches, run ``deciding_6``
 
 ==========  ======  ======  ====  =====================  ==================================
 stretch     edge    layer   pins  span (um)              ports
@@ -105,7 +106,7 @@ keep-out band, so the chip grid reaches the arm's east ends across the band.
 If it cannot, the arm is fed from the west alone and its drop must be run
 again. Table 3 gives the feed points, 84 for each net.
 
-Table 3. Feed points assumed by the IR run, run ``routed_3``
+Table 3. Feed points assumed by the IR run, run ``deciding_6``
 
 ===================================  ==================  ====================
 straps                               x (um)              y (um)
@@ -120,9 +121,9 @@ IR drop
 -------
 
 The block's limit is 3% static drop per rail between its feed points and its
-cells, with each macro held at its Liberty power. Run ``routed_3`` had
-13.7 mV (0.76%) on VPWR and 0.72% on VGND, at 102.2 mW in all of which the
-macros took 36.2 mW (estimates). Drops add across the levels, so the chip's
+cells, with each macro held at its Liberty power. Run ``deciding_6`` had
+14.8 mV (0.82%) on VPWR and 14.2 mV (0.79%) on VGND, at 110.1 mW in all of
+which the macros took 36.0 mW (estimates). Drops add across the levels, so the chip's
 own budget for its grid up to the feed points is its limit less the block's
 drop.
 
@@ -135,18 +136,18 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing is
 synchronized inside the block. Insertion delays are counted from an ideal
 edge at the clock pin. Table 4 gives the clocks and the insertion delays
-that the timing models of run ``routed_3`` carry, from the least to the
+that the timing models of run ``deciding_6`` carry, from the least to the
 greatest register latency.
 
-Table 4. Clocks, run ``routed_3``
+Table 4. Clocks, run ``deciding_6``
 
 ========  =========  ==============  ===============  ==========  ==============  ==============
 clock     frequency  period func /   setup / hold     pin load    insertion ss    insertion ff
                      shift (ns)      uncertainty      (fF)        (ns)            (ns)
 ========  =========  ==============  ===============  ==========  ==============  ==============
-clk_core  81 MHz     12.345 / 50     0.371 / 0.05     9.0         2.60 to 4.39    0.92 to 1.65
-clk_mem   100 MHz    10.0 / 50       0.30 / 0.05      49.5        1.09 to 1.26    0.43 to 0.50
-pclk      40 MHz     25.0 / 50       0.75 / 0.05      31.8        0.76 to 0.78    0.30 to 0.31
+clk_core  81 MHz     12.345 / 50     0.371 / 0.05     26.3        2.07 to 3.65    0.79 to 1.38
+clk_mem   100 MHz    10.0 / 50       0.30 / 0.05      49.8        1.14 to 1.30    0.45 to 0.51
+pclk      40 MHz     25.0 / 50       0.75 / 0.05      34.7        0.72 to 0.77    0.28 to 0.31
 ========  =========  ==============  ===============  ==========  ==============  ==============
 
 The ``clk_core`` spread includes the read capture registers of the skew
@@ -177,11 +178,11 @@ ports                           clock     delay outside the block    period
 ==============================  ========  =========================  ========
 
 Table 6 gives the block's own figures at each input group, as the timing
-models of run ``deciding_4`` state them. Setup and hold are counted from an
+models of run ``deciding_6`` state them. Setup and hold are counted from an
 ideal clock edge at the clock pin, and each is the worst port of its group.
 The reset pins have setup arcs only, since they have no hold check.
 
-Table 6. Input timing of the models, run ``deciding_4`` (ns)
+Table 6. Input timing of the models, run ``deciding_6`` (ns)
 
 ==================  ========  ========  ========  ========  ========
 group               clock     setup ss  hold ss   setup ff  hold ff
@@ -189,10 +190,10 @@ group               clock     setup ss  hold ss   setup ff  hold ff
 ``s_axis_t*``       clk_mem   1.531     0.606     0.382     0.314
 ``m_axis_tready``   clk_mem   2.249     0.011     0.587     0.091
 ``apb_*``           pclk      4.102     -0.089    1.104     0.027
-``scan_in`` 0-5     clk_core  -0.756    2.316     -0.424    0.885
+``scan_in`` 0-5     clk_core  -0.757    2.316     -0.425    0.885
 ``scan_in`` 6       clk_mem   0.193     0.166     -0.029    0.131
 ``scan_in`` 7       pclk      1.464     -0.927    0.373     -0.269
-resets              clk_core  -2.219    -         -0.855    -
+resets              clk_core  -2.221    -         -0.855    -
 resets              clk_mem   0.215     -         0.074     -
 resets              pclk      0.104     -         0.033     -
 ==================  ========  ========  ========  ========  ========
@@ -201,7 +202,7 @@ Table 7 gives the clock-to-output figures at a 10 fF load. The models hold
 the latest clock-to-output only, so the least one is given from the block's
 own paths on the extracted database, for the chip's hold checks.
 
-Table 7. Output timing, run ``deciding_4`` (ns)
+Table 7. Output timing, run ``deciding_6`` (ns)
 
 ==================  ========  ==========  ==========  ==========  ==========
 group               clock     latest ss   least ss    latest ff   least ff
@@ -232,10 +233,10 @@ Test
 ====
 
 Every flop is a scan flop. Table 8 gives the eight chains of run
-``routed_3``. Chains stay within one clock domain and never end on the first
+``deciding_6``. Chains stay within one clock domain and never end on the first
 stage of a synchronizer.
 
-Table 8. Scan chains, run ``routed_3``
+Table 8. Scan chains, run ``deciding_6``
 
 =====  ========  ==========
 chain  clock     flops
@@ -259,20 +260,19 @@ Skew schedule
 
 The ``clk_core`` tree has two groups of sinks with planned arrivals. The
 hand-off SDC of each mode (``make views``) opens with the same table, filled
-from the clock script's reports on the same final database; the source SDC
-in ``constraints/`` gives the plan, and its measured column still gives run
-``routed_3``. Offsets are from the mean arrival at the core group, and
-Table 9 gives the plan and the offsets that the clock script measured on the
-routed tree of run ``deciding_4``.
+from the clock script's reports on the same final database, and the source
+SDC in ``constraints/`` gives the plan only. Offsets are from the mean
+arrival at the core group, and Table 9 gives the plan and the offsets that
+the clock script measured on the routed tree of run ``deciding_6``.
 
 Table 9. Skew schedule of ``clk_core`` (ns)
 
 =====  ===================================  ======================  ========================  =====================================
-group  members                              plan ss / tt / ff       deciding_4 ss / tt / ff   reason
+group  members                              plan ss / tt / ff       deciding_6 ss / tt / ff   reason
 =====  ===================================  ======================  ========================  =====================================
 core   every ``clk_core`` register but the  0 / 0 / 0               0 / 0 / 0                 reference
        read capture registers
-SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.009 / -0.562 / -0.379  the stage after each read capture
+SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.011 / -0.563 / -0.379  the stage after each read capture
        macros and their 256 ``dout1``                                                         gains 1 ns at ss
        capture registers
 =====  ===================================  ======================  ========================  =====================================
@@ -282,14 +282,15 @@ period. The capture registers share their macro's arrival because ``dout1``
 holds only until shortly after the next rising edge of ``clk1``.
 
 The measured offsets are those of the clock script on the extracted SPEF of
-run ``deciding_4``, each within its window. The same measurement gives
-4.102 ns of insertion delay at ss against the 3.5 ns target, 0.585 ns of
-core group skew and 0.205 ns of SRAM group skew; tt and ff meet every
-target. Tables 6, 7, 9 and 10 give run ``deciding_4``; Tables 2, 3, 4 and 8
-still give run ``routed_3``. The views were built from the final database
-of ``seeded_4``, a second build of the same commit whose final database is
-byte-identical to ``deciding_4``'s, and pass the 28 checks of
-``make views``.
+run ``deciding_6``, each within its window. The same measurement gives 4.102 ns
+of insertion delay at ss against the 3.5 ns target, 0.584 ns of core group
+skew and 0.205 ns of SRAM group skew, and tt and ff meet every target. The
+script drives the clock pin with the SDC's ``buf_2``. From an ideal edge at
+the pin, as the ss timing model counts it, the latest ``clk_core`` register
+is 3.655 ns behind the pin, which is still over the target. The chip must
+therefore allow for up to about 4.1 ns of ``clk_core`` insertion delay at ss
+behind a driver of that strength when it balances its own ``clk_core``
+registers against the block's ports.
 
 SRAM views
 ==========
@@ -298,16 +299,16 @@ The kit has a typical view only of the macro (tt, 1.8 V, 25 C). The sign-off
 constraints derate the macro's arcs by 10% at every corner, and the project's
 SRAM timing script also times every macro arc with delays, setup and hold
 scaled by 1.8 at ss and 0.7 at ff. Table 10 gives that result for run
-``deciding_4``. Its figures are estimates.
+``deciding_6``. Its figures are estimates.
 
-Table 10. SRAM paths at scaled views, run ``deciding_4`` (estimates)
+Table 10. SRAM paths at scaled views, run ``deciding_6`` (estimates)
 
 ======  =====  ========  ========  ==================================
 corner  check  path      slack     worst end
 ======  =====  ========  ========  ==================================
-ss      setup  into      2.419 ns  ``u_lb0.u_sram/din0[28]``
-ss      setup  out of    2.291 ns  ``lb0_read_data[12]_reg/D``
-ff      hold   into      0.474 ns  ``u_ob0.u_sram/addr1[2]``
+ss      setup  into      2.399 ns  ``u_lb0.u_sram/din0[28]``
+ss      setup  out of    2.300 ns  ``lb0_read_data[12]_reg/D``
+ff      hold   into      0.475 ns  ``u_ob0.u_sram/addr1[2]``
 ff      hold   out of    6.381 ns  ``ob1_read_data[27]_reg/D``
 ======  =====  ========  ========  ==================================
 
@@ -348,7 +349,7 @@ are held at 0 in them and have no arcs, and ``scan_out`` is gated by
 ``scan_en``, so it has none either. Setup and hold are scalar, and
 clock-to-output is a table of the load. The models' output tables include the
 driver's delay into the load but not the block's output wire, which put them
-0.015 to 0.060 ns above the block's own paths in run ``routed_3``.
+0.009 to 0.054 ns above the block's own paths in run ``deciding_6``.
 
 The SDC views are for flat timing with the netlist and the SPEF. Their input
 and output delays use ``-reference_pin`` on a register clock pin inside the
@@ -371,9 +372,12 @@ layout.
 What was run
 ============
 
-The views and their check ran on the final database of run ``routed_3``, and
-every check passed. The fault test failed the check on each of its seven
-planted faults. Not checked by the project are the LEF in a chip-level
-placement and route, the models in a chip-level timing run, and the GDS in a
-DRC run with the DAC in the notch. The clock script's figures of run
-``routed_3`` were taken again on its written SPEF (section 6).
+Run ``deciding_6`` ran ``make signoff`` from an empty build folder, and its
+sign-off passed in both modes at every corner. ``make views`` and its check
+ran on its final database, and every check passed. Run ``deciding_5`` of
+the same flow wrote byte-identical databases, and on its copy the fault test
+(``make test-views-check``) failed the check on each of its seven planted
+faults and ``signoff run --release`` passed. Not checked
+by the project are the LEF in a chip-level placement and route, the models
+in a chip-level timing run, and the GDS in a DRC run with the DAC in the
+notch.

@@ -658,3 +658,42 @@ The insertion delay at ss is unchanged at 4.102 ns. That figure includes
 the SDC's ``buf_2`` driver at the clock pin. The ss timing model, which
 counts from an ideal edge at the pin, carries 3.655 ns as the longest clock
 tree path, so the tree alone is also over the 3.5 ns target.
+
+14. Results of ``deciding_6`` and the release run
+=================================================
+
+``deciding_6`` ran ``make signoff`` in a fresh checkout of ``bfda012``,
+whose pending list no longer has the slew row, with an empty build folder.
+It took 2 h 9 min. Its databases equal those of ``deciding_5``:
+``synth.v``, ``place.odb``, ``groute.odb``, ``droute.odb``, ``final.odb``
+and ``final.v`` compared equal by MD5, and the SPEF files differ only in
+their date line. Every figure of the sign-off report is the same, apart
+from the RTL simulation's run time. The verdict was SIGNOFF PASS, and these
+are some of its lines::
+
+    PASS  electrical   19 of 19 items passed, 454 s
+    PASS  slack        48 of 48 items passed, 461 s
+    PASS  lvs          10 of 10 items passed, 1026 s
+    PASS  drc          3 of 3 items passed, 1611 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS emporia_wvd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The project's own checks on the same database gave the figures of
+``deciding_5`` (Table 13): floorplan rules and 47.88% utilization, SRAM
+paths at scaled views, four-state reset and the scan flush of 6,900 bits
+passed, and the clock-target step failed on the insertion delay at ss
+alone (4.102 ns), so ``make signoff`` ended with an error.
+``make views`` then ran in the same checkout, and its record is identical
+to that of ``deciding_5`` (28 of 28). ``make test-views-check`` on the
+views of ``deciding_5`` failed the check on each of its seven planted
+faults and passed the clean copy.
+
+``release_5`` ran ``signoff run signoff/emporia_wvd.toml --release`` from a
+checkout of ``bfda012`` on the final database of ``deciding_5``, which is
+the same as ``deciding_6``'s, while ``deciding_6`` was being built. It gave
+SIGNOFF PASS with 29 checks passed and the release flag set in its report,
+in 36 min at ``-j 6``.
+
+Not done in this round: the insertion delay at ss, which three changes to
+the tree have not brought to 3.5 ns (``signoff/pending``), and a chip-level
+use of the views.

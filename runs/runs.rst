@@ -233,6 +233,24 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF FAIL, 28 checks passed; electrical failed only on its pending slew row, under which nothing failed (0 pins over, worst 0.7483 ns at ss); record passed; own checks pass but insertion 4.102 ns at ss; views 28 of 28
+   * - ``deciding_6``
+     - ``bfda012``, empty build folder, fresh checkout
+     - GDS and the whole sign-off in 2 h 9 min, then ``make views``
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks passed; databases equal ``deciding_5``'s (MD5); own checks pass but insertion 4.102 ns at ss; views 28 of 28; release 1.0
+   * - ``release_5``
+     - ``bfda012``, final database of ``deciding_5``
+     - ``signoff run --release``
+     - +0.413
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 29 checks passed
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

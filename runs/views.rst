@@ -273,7 +273,9 @@ Views of ``deciding_5``
 
 ``make views`` ran on the final database of ``deciding_5`` (commit
 ``4f52f9e``) in the same checkout and build folder, and all 28 checks
-passed. The hand-off SDC gives the offsets measured on that database,
+passed. It ran again in the checkout of ``deciding_6`` (commit ``bfda012``)
+on that run's final database, which equals ``deciding_5``'s, and wrote an
+identical record. The hand-off SDC gives the offsets measured on that database,
 -1.011, -0.563 and -0.379 ns at ss, tt and ff. The pin stretches and the
 LEF against the GDS are those of ``deciding_4``. The model table of the
 record follows, copied unchanged. Against ``deciding_4`` only the
