@@ -285,9 +285,10 @@ The measured offsets are those of the clock script on the extracted SPEF of
 run ``deciding_6``, each within its window. The same measurement gives 4.102 ns
 of insertion delay at ss against the 3.5 ns target, 0.584 ns of core group
 skew and 0.205 ns of SRAM group skew, and tt and ff meet every target. The
-script drives the clock pin with the SDC's ``buf_2``. From an ideal edge at
-the pin, as the ss timing model counts it, the latest ``clk_core`` register
-is 3.655 ns behind the pin, which is still over the target. The chip must
+script applies the SDC's 5% late derate and drives the clock pin with its
+``buf_2``. Without the derate the latest ``clk_core`` register is reached
+at 3.906 ns, and from an ideal edge at the pin, as the ss timing model
+counts it, at 3.655 ns, which is still over the target. The chip must
 therefore allow for up to about 4.1 ns of ``clk_core`` insertion delay at ss
 behind a driver of that strength when it balances its own ``clk_core``
 registers against the block's ports.

@@ -654,10 +654,17 @@ is thin, and a later change near BB3 can bring the pin back over. Signal wire
 is 2.71 m: 875 mm on met1, 905 mm on met2, 810 mm on met3 and 117 mm on
 met4.
 
-The insertion delay at ss is unchanged at 4.102 ns. That figure includes
-the SDC's ``buf_2`` driver at the clock pin. The ss timing model, which
-counts from an ideal edge at the pin, carries 3.655 ns as the longest clock
-tree path, so the tree alone is also over the 3.5 ns target.
+The insertion delay at ss is unchanged at 4.102 ns. The clock script
+reads the SDC, so that figure carries the 5% late derate on cells and nets
+and the ``buf_2`` driver at the clock pin. With the derates set to 1 in a
+session of its own on the final database and SPEF of ``deciding_6``, the
+latest register (``u_stream_front_end.beat_byte[5][1]_reg``) is reached at
+3.906 ns. The ss timing model, which counts from an ideal edge at the pin
+without derates, carries 3.655 ns as the longest clock tree path. Each
+reading is over the 3.5 ns target. The path to that register runs through
+the port buffer, the tree's root and six more ``clkbuf_16`` stages, and
+the root alone takes 0.847 ns with the early derate to drive its two
+branches.
 
 14. Results of ``deciding_6`` and the release run
 =================================================

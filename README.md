@@ -22,8 +22,9 @@ of the L-shape, SRAM paths at scaled views, four-state reset, scan flush of
 6,900 bits, SRAM offset, group skews and hold buffers) except one target:
 
 - `clk_core` insertion delay at ss is 4.102 ns against 3.5 ns. The figure
-  counts the SDC's `buf_2` driver at the clock pin, and from an ideal edge
-  at the pin the ss timing model still carries 3.655 ns. tt (2.339 ns) and
+  carries the SDC's 5% late derate and its `buf_2` driver at the clock
+  pin. Without the derate it is 3.906 ns, and from an ideal edge at the pin
+  the ss timing model still carries 3.655 ns. tt (2.339 ns) and
   ff (1.548 ns) meet the target. Three changes to the tree have not met it
   at ss, and the row in `signoff/pending` gives the figures. The block is
   therefore not signed off against this target.
