@@ -104,9 +104,10 @@ make ci
 against a fresh regeneration, runs `signoff` on the lock, design, bench,
 coverage and mutation checks, and takes the flow through global placement
 with the floorplan check and `signoff --early` on the placed database. The
-four steps run side by side. A clean-clone rehearsal of `.ci/run` with an
-empty HOME on commit `a52b79d` took 554 s while a build ran its detailed
-route beside it.
+four steps run side by side. Clean-clone rehearsals of `.ci/run` with an
+empty HOME took 554 s on commit `a52b79d`, while a build ran its detailed
+route beside it, and 272 s on commit `9f67efd` with the machine otherwise
+idle.
 
 ## Flow and sign-off
 
