@@ -82,11 +82,12 @@ folder, and the verdict was SIGNOFF PASS. `make views` then built the
 hand-off views from the same build folder and passed its 28 checks.
 `signoff run signoff/emporia_wvd.toml --release` (run `release_5`, on the
 final database of `deciding_5`, which equals `deciding_6`'s by MD5) gave
-SIGNOFF PASS with the release bars.
-Later commits change only documents and run records, which no stage of the
+SIGNOFF PASS with the release bars. Later commits change only documents,
+run records and the wording of a pending row, none of which a stage of the
 flow reads. The release carries one missed target, the `clk_core`
 insertion delay at ss (4.102 ns against 3.5 ns), which `signoff/pending`
-lists with its cause.
+lists with its cause. `make signoff` therefore ends with an error, because
+the project's own clock-target check fails on it.
 
 ## Tools
 
