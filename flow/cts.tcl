@@ -70,9 +70,14 @@ foreach port {clk_mem pclk} { lappend clock_nets [[[$block findBTerm $port] getN
 # channel and reached the north arm through long leaf wires. The buffers are
 # placed freely instead and legalization moves them off the macros, which
 # took 0.19 ns off the latest core flop at ss.
+# Leaf clusters of up to 20 sinks within 100 um, where the builder had
+# chosen 10 within 50 um: on placement estimates of the stitched database of
+# run deciding_6 the latest flop came 0.09 ns earlier and the core group's
+# skew fell from 0.48 to 0.31 ns at ss.
 pad_npc_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
-    -sink_clustering_enable -apply_ndr none -no_obstruction_aware \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 100 \
+    -apply_ndr none -no_obstruction_aware \
     -clk_nets [join $clock_nets]
 
 # ==== Port buffer =============================================================
@@ -91,25 +96,37 @@ set trunk_net [[[lindex [$pin_net getITerms] 0] getInst] findITerm X]
 set trunk_net [$trunk_net getNet]
 
 # The tree builder puts its root buffer at the centre of the flops, 1.2 mm
-# from the pin. Without it the port buffer drove about 2 mm of trunk to the
-# first branch buffers and the gate buffer, which left 1.39 to 1.57 ns of
-# slew at their inputs at ss in run deciding_3, so the root stays: the port
-# buffer drives the 1.2 mm to it alone, and the root drives the first branch
-# buffers and the gate buffer from the centre.
-set branch_point ""
+# from the pin, so that the port buffer and the root drove the trunk one
+# after the other. In runs deciding_2 and deciding_3 the root was removed,
+# and the port buffer's 2 mm of trunk to the first branch buffers then had
+# 1.39 to 1.57 ns of slew at ss; with the root back, the port buffer's net
+# and the root took 1.27 ns of the 3.91 ns to the latest flop in run
+# deciding_6. Both came from the trunk's routes, which ran mostly on met1
+# and met2 (981 of the port buffer's 1,336 um), whose resistance is about
+# seven times that of met3. The global route stage now moves trunk nets onto
+# met3 and met4 (flow/clock_guides.tcl), so the root is removed again and
+# the port buffer drives the first branch buffers over the clock layers.
+set root ""
 foreach iterm [$trunk_net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set root [$iterm getInst]
-    if {![string match clkbuf_0_* [$root getName]]} continue
-    set branch_point [$root getLocation]
-    set branch_net [[$root findITerm X] getNet]
+    if {[string match clkbuf_0_* [[$iterm getInst] getName]]} {
+        set root [$iterm getInst]
+    }
 }
-if {$branch_point eq ""} {
+if {$root eq ""} {
     error "the clk_core tree has no root buffer on the port buffer's net"
 }
+set root_net [[$root findITerm X] getNet]
+foreach load [$root_net getITerms] {
+    if {![$load isInputSignal]} continue
+    $load disconnect
+    $load connect $trunk_net
+}
+odb::dbInst_destroy $root
+odb::dbNet_destroy $root_net
 
 set main_roots {}
-foreach iterm [$branch_net getITerms] {
+foreach iterm [$trunk_net getITerms] {
     if {[$iterm isInputSignal]} {
         lappend main_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
@@ -240,12 +257,13 @@ foreach macro $macros inputs $leaves {
 # and a single root for all eight macros drove 3 mm of wire and was 0.5 ns
 # slower. A root that drove the four macro buffers of its half of the
 # channel itself, over about 2.1 mm, left 0.88 ns of slew at their inputs at
-# ss after routing, so each root drives one branch buffer at the centre of
-# its four macro buffers, over about 1.3 mm, and that buffer drives them.
+# ss after routing in run deciding_3, on trunk routes mostly of met1 and met2,
+# and a branch buffer was put between them. With the trunks on met3 and met4
+# that branch made the SRAM group arrive too late for its offset once the
+# tree's root was gone, so each root drives its four macro buffers again.
 set sram_roots {}
 foreach side {west east} {
-    set branch [drive_sinks $block $root_buffer sram_clock_branch_$side [dict get $side_inputs $side]]
-    set root [drive_sinks $block $root_buffer sram_clock_root_$side [list [$branch findITerm A]] $port_location]
+    set root [drive_sinks $block $root_buffer sram_clock_root_$side [dict get $side_inputs $side] $port_location]
     [$root findITerm A] connect $pin_net
     lappend sram_roots $root
 }
@@ -258,16 +276,17 @@ odb::dbNet_destroy $sram_net
 # loaded that net (0.16 ns later plain flops with the buffer at the gates'
 # centroid), and standing at the tree's root it drove the gates over 700 um,
 # so that the eco round split it and its copies took the trunk to 2.5 mm and
-# 1.57 ns of slew in run deciding_3. The gates get a feed of their own from
+# 1.57 ns of slew in run deciding_3. The gates got a feed of their own from
 # the pin instead, like the SRAM group: a root at the pin, a branch buffer
-# half-way, and the gate buffer at the gates' centroid, each wire about
-# 1.1 mm.
+# half-way, and the gate buffer at the gates' centroid. Without the tree's
+# root the plain flops arrived 0.49 ns before the gated ones on placement
+# estimates, and the trim then slowed the first branch buffers by as much,
+# so the gate buffer at the gates' centroid now hangs on the port buffer's
+# trunk beside the first branch buffers, whose wires are now on met3 and
+# met4.
 set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins]
-lassign [$gate_buffer getLocation] gate_x gate_y
-set gate_branch [drive_sinks $block $root_buffer clk_core_gate_branch [list [$gate_buffer findITerm A]] \
-                     [list [expr {([lindex $port_location 0] + $gate_x) / 2}] [expr {([lindex $port_location 1] + $gate_y) / 2}]]]
-set gate_root [drive_sinks $block $root_buffer clk_core_gate_root [list [$gate_branch findITerm A]] $port_location]
-[$gate_root findITerm A] connect $pin_net
+[$gate_buffer findITerm A] connect $trunk_net
+set gate_root $gate_buffer
 odb::dbNet_destroy $gate_net
 
 # Legalization moves the freely placed tree buffers, so the trim is measured
@@ -453,8 +472,12 @@ proc trim_offset {label group reference planned group_roots reference_roots offs
 }
 
 # Gated flops against the others. They share the core group's arrival, so
-# their mean may stand 0.10 ns off.
-trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_root getName]/A] $main_roots 0.10 1
+# their mean may stand 0.15 ns off, which leaves 0.45 ns of the 0.6 ns skew
+# limit to the spread within each. With 0.10 ns the gated flops, 0.107 ns
+# late on the stitched database of run deciding_6, had the first branch
+# buffers made clkbuf_8, which made the plain flops the latest, 0.10 ns
+# later than the gated ones.
+trim_offset gates $gated_pins $plain_pins 0.0 [list [$gate_root getName]/A] $main_roots 0.15 1
 
 # SRAM group against the whole core group, delayed on the port pin. A trim
 # buffer moves the offset by 0.15 to 0.23 ns at ss, so the window is 0.10 ns:

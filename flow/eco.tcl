@@ -484,6 +484,10 @@ puts "eco: [llength $changed] cells new, resized or moved, [expr {$rerouted + $c
 
 # ==== Detailed route ==========================================================
 
+# Trunk nets routed again take the clock layers, as in the global route stage
+source flow/clock_guides.tcl
+lift_clock_guides
+
 # A pin can still be left without access. The router's log names it, and the
 # wires over its cell are removed before the next attempt.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

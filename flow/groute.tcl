@@ -92,4 +92,11 @@ foreach corner {ss ff} {
 }
 close $channel
 
+# ==== Clock trunks ============================================================
+
+# After the last estimate of the stage, since the router's own routes keep
+# the lower layers (flow/clock_guides.tcl)
+source flow/clock_guides.tcl
+lift_clock_guides
+
 save_stage groute
