@@ -36,6 +36,43 @@ foreach corner {ss tt ff} {
     read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 
+# ==== Slew margin =============================================================
+
+# The margin of the settings is taken under the constraints' own limit
+set sdc_channel [open $sdc_file]
+set sdc_text [read $sdc_channel]
+close $sdc_channel
+if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} $sdc_text -> sdc_slew_limit]
+    || $sdc_slew_limit != $slew_limit} {
+    error "the constraints' design-wide slew limit is not the settings' $slew_limit ns"
+}
+
+# Pins above the limit less the margin at one corner, as the timer names them
+proc margin_slew_pins {corner} {
+    global slew_limit slew_margin
+    set_max_transition [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}] [current_design]
+    tee -quiet -variable log [list report_check_types -max_slew -violators -corner $corner]
+    set_max_transition $slew_limit [current_design]
+    set names {}
+    foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
+        lappend names $name
+    }
+    return $names
+}
+
+# A pin as the timer reports it: a bus pin of a macro by its name, a pin of
+# a register named after a bus bit by the name with its brackets escaped
+proc reported_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    return $pin
+}
+
+set margin_misses 0
+foreach corner {ss tt ff} {
+    incr margin_misses [llength [margin_slew_pins $corner]]
+}
+
 tee -quiet -variable electrical_log {
     foreach corner {ss tt ff} {
         report_check_types -max_slew -max_capacitance -violators -corner $corner
@@ -148,9 +185,9 @@ set offset_error [offset_error]
 set electrical_misses [regexp -all {VIOLATED} $electrical_log]
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold_worst  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "eco: %d slew and capacitance misses, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns" \
-          $electrical_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error]
-if {$electrical_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
+puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns" \
+          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error]
+if {$electrical_misses == 0 && $margin_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
     && $setup_worst >= 0.0 && $hold_worst >= 0.0 && abs($offset_error) <= $offset_window} {
     puts "eco: nothing to repair"
     save_stage $target_stage
@@ -322,7 +359,7 @@ puts "eco: [llength $read_nets] SRAM read-data nets buffered at the pin"
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2
                                  */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
 set_dont_use $weak_buffers
-repair_electrical -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $weak_buffers
 
 # ==== Drivers of remaining misses =============================================
@@ -331,42 +368,44 @@ unset_dont_use $weak_buffers
 # net on its own estimate, which is shorter where the route detours: in the
 # second round of deciding_4, u_lb1.u_sram/din0[29] stayed at 0.76 ns behind
 # a buf_12, over 1,063 um of wire for a half-perimeter of 468 um. The driver
-# of a pin that still misses is made one size larger, up to the largest, on
-# the same wires. Clock nets are left to the tree.
+# of a pin that is still within the margin or over the limit is made one
+# size larger, up to the largest, on the same wires. Clock nets are left to
+# the tree. With drivers given, only those are taken.
 set larger_sizes {
     buf_1 buf_2 buf_2 buf_4 buf_4 buf_6 buf_6 buf_8 buf_8 buf_12 buf_12 buf_16
     clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
 }
-set upsized_drivers {}
-foreach corner {ss tt ff} {
-    tee -quiet -variable remaining_log [list report_check_types -max_slew -violators -corner $corner]
-    foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $remaining_log] {
-        # A bus pin of a macro is found by its name as reported, a pin of a
-        # register named after a bus bit by the name with its brackets
-        # escaped
-        set pin [get_pins -quiet $name]
-        if {[llength $pin] != 1} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
-        if {[llength $pin] != 1} {
-            puts "eco: $name is over the slew limit at $corner and was not found"
-            continue
+proc upsize_drivers {label {only {}}} {
+    global larger_sizes
+    set upsized {}
+    foreach corner {ss tt ff} {
+        foreach name [margin_slew_pins $corner] {
+            set pin [reported_pin $name]
+            if {[llength $pin] != 1} {
+                puts "eco: $name is within the slew margin or over at $corner and was not found"
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} continue
+            set cell [get_cells -of_objects $driver]
+            set cell_name [get_full_name $cell]
+            if {[lsearch -exact $upsized $cell_name] >= 0} continue
+            if {[llength $only] && ![dict exists $only [string map {\\ ""} $cell_name]]} continue
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+            set master [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]
+            if {![dict exists $larger_sizes $master]} continue
+            set slew_before [get_property $pin slew_max]
+            replace_cell $cell sky130_fd_sc_hd__[dict get $larger_sizes $master]
+            lappend upsized $cell_name
+            puts [format "eco: %s %s at %.3f ns at %s, %s made %s from %s: %.3f ns" $label $name $slew_before $corner \
+                      $cell_name [dict get $larger_sizes $master] $master [get_property $pin slew_max]]
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} continue
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1} continue
-        set cell [get_cells -of_objects $driver]
-        set cell_name [get_full_name $cell]
-        if {[lsearch -exact $upsized_drivers $cell_name] >= 0} continue
-        if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-        set master [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]
-        if {![dict exists $larger_sizes $master]} continue
-        set slew_before [get_property $pin slew_max]
-        replace_cell $cell sky130_fd_sc_hd__[dict get $larger_sizes $master]
-        lappend upsized_drivers $cell_name
-        puts [format "eco: %s at %.3f ns at %s, %s made %s from %s: %.3f ns" $name $slew_before $corner \
-                  $cell_name [dict get $larger_sizes $master] $master [get_property $pin slew_max]]
     }
+    return $upsized
 }
+set upsized_drivers [upsize_drivers extracted]
 puts "eco: [llength $upsized_drivers] drivers of remaining slew misses made larger"
 
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -405,10 +444,40 @@ foreach corner {ss tt ff} {
 }
 global_route -start_incremental
 set_dont_use $weak_buffers
-repair_electrical -slew_margin 10 -cap_margin 10
+repair_electrical -slew_margin $slew_margin -cap_margin 10
 unset_dont_use $weak_buffers
 place_changed_cells $block $before
 global_route -end_incremental -congestion_report_file $reports/${target_stage}_congestion_new.rpt
+
+# ==== New nets on their global routes =========================================
+
+# In the second round of deciding_9, design repair put a clkbuf_4 repeater
+# (wire24975) in the gap west of macro u_bb1 for a buf_4 in the gap east of
+# it. The placement estimate took the straight 707 um across the macro,
+# which blocks the horizontal layers below met4, so the route went round it:
+# 948 um, 704 um of it on met1, whose resistance per um is that of met2, the
+# estimate's layer. The pin saw 0.865 ns at ss, and no later round judged
+# it. Now the nets of the cells that this round added are judged on their
+# global routes, which go round the macros on the layers the router chose,
+# and the driver of a pin within the margin or over is made larger, up to
+# three times.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set new_cells [string map {\\ ""} [$inst getName]] 1
+    }
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+set new_upsized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set upsized [upsize_drivers "new net" $new_cells]
+    incr new_upsized [llength $upsized]
+    if {![llength $upsized]} break
+}
+puts "eco: $new_upsized drivers of new nets made larger on their global routes"
+place_changed_cells $block $before
+global_route -end_incremental -congestion_report_file $reports/${target_stage}_congestion_upsized.rpt
 
 # ==== Changed nets ============================================================
 

@@ -37,6 +37,15 @@ set thread_count    8
 set power_net       VPWR
 set ground_net      VGND
 
+# ==== Electrical margins ======================================================
+
+# The constraints hold every pin to 0.75 ns of slew. Design repair on
+# extracted wires, the eco round's upsizing and the clock tree keep each pin
+# 10% under it (0.675 ns), so that a route that changes a little does not
+# take a pin over the limit: the release stood 1.7 ps inside it.
+set slew_limit          0.75
+set slew_margin         10
+
 # ==== Synthesis ===============================================================
 
 set synth_period_ps 12345
