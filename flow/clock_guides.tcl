@@ -9,7 +9,8 @@
 # the port buffer to the tree root, and 100 mm of the 166 mm of clock wire
 # in all. The fitted wire resistance of met1 and met2 is about seven times
 # that of met3, and the tree builder plans on met3 and met4. Each trunk net,
-# a clock net whose loads are all tree buffers and antenna diodes, therefore
+# a clock net whose loads are all tree buffers (clkbuf, and the buf_16 of
+# the SRAM macro buffers) and antenna diodes, therefore
 # has its guides moved to the clock layer of the same direction (met1 to
 # met3 and met2 to met4, both pairs sharing their preferred direction),
 # while the guides at its pins keep the lower layers for access and gain
@@ -30,7 +31,7 @@ proc trunk_nets {block} {
             # Antenna diodes on a trunk leave it a trunk
             if {[string match *diode* $master]} continue
             incr loads
-            if {![string match *clkbuf* $master]} {
+            if {![regexp {__(clkbuf_[0-9]+|buf_16)$} $master]} {
                 set trunk 0
                 break
             }

@@ -89,6 +89,14 @@ set port_location [list [$port_box xMin] [expr {max([$port_box yMax], [[$block g
 insert_buffer -buffer_cell $root_buffer -net [get_nets [$port_net getName]] \
     -location [lmap coordinate $port_location {expr {$coordinate / 1000.0}}] \
     -buffer_name clk_core_port_buffer -net_name clk_core_port
+# The clk_mem port's driver reached the root of its tree with 0.71 ns of
+# slew on placement estimates, over the limit less the margin, so that
+# port gets a buffer at its pin too
+set mem_box [[lindex [[$block findBTerm clk_mem] getBPins] 0] getBBox]
+set mem_location [list [expr {max([$mem_box xMax], [[$block getCoreArea] xMin])}] [$mem_box yMin]]
+insert_buffer -buffer_cell $root_buffer -net [get_nets [[[$block findBTerm clk_mem] getNet] getName]] \
+    -location [lmap coordinate $mem_location {expr {$coordinate / 1000.0}}] \
+    -buffer_name clk_mem_port_buffer -net_name clk_mem_port
 # The net handle stays with the loads after the insertion, so the pin's own
 # net is looked up again
 set pin_net [[$block findBTerm clk_core] getNet]
@@ -241,51 +249,101 @@ foreach macro $macros {
     }
 }
 
-# Macro buffers at the middle of each read edge
-set side_inputs {west {} east {}}
+# Macro buffers at the middle of each read edge. Each drives the macro's
+# eight leaves along its 683 um edge, the heaviest stage of the SRAM group,
+# so it is a buf_16, about 12% faster than clkbuf_16 at ss for the same
+# load: the SRAM group came 0.067 ns earlier on placement estimates.
+set macro_buffer sky130_fd_sc_hd__buf_16
+set column_inputs {}
 foreach macro $macros inputs $leaves {
     set box [$macro getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$macro getOrient] eq "R0" ? $channel_low + 3000 : $channel_high - 6000}]
     set base [string map {.u_sram ""} [$macro getName]]
-    set buffer [drive_sinks $block $root_buffer ${base}_clock_macro $inputs [list $x $y]]
-    dict lappend side_inputs [expr {$x < [lindex $port_location 0] ? "west" : "east"}] [$buffer findITerm A]
+    set buffer [drive_sinks $block $macro_buffer ${base}_clock_macro $inputs [list $x $y]]
+    dict lappend column_inputs $x [$buffer findITerm A]
 }
 
-# The roots hang on the port pin itself, ahead of the port buffer. Taken
-# from the port buffer's wire, the branch arrived too late for its offset,
-# and a single root for all eight macros drove 3 mm of wire and was 0.5 ns
-# slower. A root that drove the four macro buffers of its half of the
-# channel itself, over about 2.1 mm, left 0.88 ns of slew at their inputs at
-# ss after routing in run deciding_3, on trunk routes mostly of met1 and met2,
-# and a branch buffer was put between them. With the trunks on met3 and met4
-# that branch made the SRAM group arrive too late for its offset once the
-# tree's root was gone, so each root drives its four macro buffers again.
-set sram_roots {}
-foreach side {west east} {
-    set root [drive_sinks $block $root_buffer sram_clock_root_$side [dict get $side_inputs $side] $port_location]
-    [$root findITerm A] connect $pin_net
-    lappend sram_roots $root
+# The SRAM group must arrive 1 ns before the core group, so its feed starts
+# at the pin. Taken from the port buffer's wire, the branch arrived too late
+# for its offset. Two roots at the pin, each driving the four macro buffers
+# of its half of the channel over about 1.6 to 2.1 mm, left 0.71 to 0.73 ns
+# of slew at the macro buffers on placement estimates, over the limit less
+# the margin, and each clock buffer input on the pin's own net, which the
+# port's weak driver drives, made every clock group later: moving four
+# roots off it made the core 0.21 ns earlier. So one feed buffer, a
+# clkbuf_8 for its small input, takes the group from the pin and drives a
+# root for each column of two macros, beside it, and each root drives its
+# column's two macro buffers.
+set column_roots {}
+set column 0
+foreach x [lsort -integer [dict keys $column_inputs]] {
+    lappend column_roots [drive_sinks $block $root_buffer sram_clock_column_$column \
+                              [dict get $column_inputs $x] $port_location]
+    incr column
 }
+set sram_feed [drive_sinks $block sky130_fd_sc_hd__clkbuf_8 sram_clock_root_feed \
+                   [lmap root $column_roots {$root findITerm A}] $port_location]
+[$sram_feed findITerm A] connect $pin_net
+set sram_roots [list $sram_feed]
 odb::dbNet_destroy $sram_net
 
 # ==== Gate feed ===============================================================
 
 # The four clock gates lie within about 400 um of each other, 2.1 mm from
-# the pin. Hung on the trunk or on the root's net, the gate buffer's wire
-# loaded that net (0.16 ns later plain flops with the buffer at the gates'
-# centroid), and standing at the tree's root it drove the gates over 700 um,
-# so that the eco round split it and its copies took the trunk to 2.5 mm and
-# 1.57 ns of slew in run deciding_3. The gates got a feed of their own from
-# the pin instead, like the SRAM group: a root at the pin, a branch buffer
-# half-way, and the gate buffer at the gates' centroid. Without the tree's
-# root the plain flops arrived 0.49 ns before the gated ones on placement
-# estimates, and the trim then slowed the first branch buffers by as much,
-# so the gate buffer at the gates' centroid now hangs on the port buffer's
-# trunk beside the first branch buffers, whose wires are now on met3 and
-# met4.
+# the pin, and fed from there they set the insertion delay. Hung on the port
+# buffer's trunk (run deciding_9), the gate buffer's branch took that trunk
+# to about 2.5 mm, and its loads saw 0.78 to 0.81 ns of slew after routing,
+# over the limit. A feed of their own from the pin left 0.70 ns at the gate
+# buffer over the 2.1 mm on placement estimates, and a repeater half-way
+# made the gated flops 0.49 ns later than the others. The wire is needed
+# either way, but it need not lie ahead of the gates: the gates and the
+# roots of their trees now stand beside the pin, the gate buffer drives the
+# gates over a few um, and each gated root drives its tree over the 2 mm
+# through a repeater half-way. On placement estimates of deciding_9's
+# stitched database the gated and the plain flops then arrived together,
+# 3.17 and 3.18 ns on average at ss, against 3.50 and 3.21 ns with a feed
+# of their own. The gates' enables come from the decoders' registers over the same
+# distance, with most of the 12.345 ns period to spare.
+set gate_x [lindex $port_location 0]
+set gate_y [expr {[lindex $port_location 1] + 30000}]
+set row_pitch 2720
+set index 0
+foreach iterm $gate_pins {
+    set gate [$iterm getInst]
+    set y [expr {$gate_y + 2 * $index * $row_pitch}]
+    $gate setLocation $gate_x $y
+    set gated [[$gate findITerm GCLK] getNet]
+    set gated_root ""
+    foreach load [$gated getITerms] {
+        if {[$load isInputSignal] && [string match clkbuf_0_* [[$load getInst] getName]]} {
+            set gated_root [$load getInst]
+        }
+    }
+    if {$gated_root eq ""} {
+        error "the gated tree of [$gate getName] has no root buffer"
+    }
+    $gated_root setLocation [expr {$gate_x + 8000}] $y
+    set root_net [[$gated_root findITerm X] getNet]
+    set branches {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [$root_net getITerms] {
+        if {![$load isInputSignal]} continue
+        lappend branches $load
+        lassign [[$load getInst] getLocation] x_load y_load
+        incr sum_x $x_load
+        incr sum_y $y_load
+    }
+    set centre_x [expr {$sum_x / [llength $branches]}]
+    set centre_y [expr {$sum_y / [llength $branches]}]
+    set repeater [drive_sinks $block $root_buffer gated_clock_repeater_$index $branches \
+        [list [expr {($gate_x + $centre_x) / 2}] [expr {min($channel_high - 10000, ($y + $centre_y) / 2)}]]]
+    [$repeater findITerm A] connect $root_net
+    incr index
+}
 set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins]
-[$gate_buffer findITerm A] connect $trunk_net
+[$gate_buffer findITerm A] connect $pin_net
 set gate_root $gate_buffer
 odb::dbNet_destroy $gate_net
 
@@ -493,6 +551,67 @@ foreach iterm [$pin_net getITerms] {
     if {[$iterm isInputSignal] && $name ni $sram_roots} { lappend core_feeds $name }
 }
 trim_offset sram $sram_pins $core_pins -1.00 $sram_roots $core_feeds 0.10 0
+
+# ==== Clock net slew ==========================================================
+
+# Design repair leaves clock nets alone, so the tree holds their slew
+# itself, to the limit less the margin of the settings, at ss on the
+# placement estimate. For the trunks on the clock layers that estimate came
+# within 0.03 ns of the extraction in run deciding_9 (0.76 against 0.78 ns
+# at the first branch buffers). Every input pin below the three clock ports,
+# through buffers and clock gates, is read; the driver of a pin over the
+# margin is made one clock-buffer size larger, and a pin still over it
+# stops the stage.
+proc clock_network_pins {block ports} {
+    set pins {}
+    set nets [lmap port $ports {get_nets [[[$block findBTerm $port] getNet] getName]}]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+                lappend pins $load
+                set cell [get_cells -of_objects $load]
+                if {[regexp {__(clkbuf|buf)_[0-9]+$|dlclkp} [get_property $cell ref_name]]} {
+                    foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                        set out_net [get_nets -quiet -of_objects $output]
+                        if {[llength $out_net]} { lappend next $out_net }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+set clock_slew_limit [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+set clock_pins [clock_network_pins $block {clk_core clk_mem pclk}]
+set clock_larger {clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16}
+for {set pass 1} {1} {incr pass} {
+    estimate_parasitics -placement
+    set over {}
+    foreach pin $clock_pins {
+        if {[get_property $pin slew_max] > $clock_slew_limit} { lappend over $pin }
+    }
+    puts [format "clock net slew, pass %d: %d of %d pins over %.3f ns" $pass [llength $over] [llength $clock_pins] $clock_slew_limit]
+    if {![llength $over]} break
+    set resized {}
+    foreach pin $over {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        set master [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]
+        if {[get_full_name $cell] in $resized || ![dict exists $clock_larger $master]} continue
+        replace_cell $cell sky130_fd_sc_hd__[dict get $clock_larger $master]
+        lappend resized [get_full_name $cell]
+    }
+    if {![llength $resized] || $pass == 3} {
+        foreach pin $over {
+            puts [format "  %s %.3f ns" [get_full_name $pin] [get_property $pin slew_max]]
+        }
+        error "[llength $over] clock pins stay over [format %.3f $clock_slew_limit] ns of slew at ss"
+    }
+    puts "clock drivers made larger: [join $resized {, }]"
+}
 
 # ==== Legalization ============================================================
 
