@@ -6,7 +6,7 @@
 KLAYOUT      := klayout -zz
 CLOCK_DB     ?= $(FLOW_BUILD)/cts_repair.odb
 
-.PHONY: stitch cts cts_repair shift_repair groute droute eco_1 eco finish gds clock-targets test-clock-targets
+.PHONY: stitch cts cts_repair shift_repair groute droute eco_1 eco finish gds clock-targets test-clock-targets clock-sinks
 
 # ==== Stage keys ==============================================================
 
@@ -83,6 +83,14 @@ test-clock-targets: $(CLOCK_DB)
 	else \
 	    echo "clock_targets.tcl failed on a wrong plan, as it must"; \
 	fi
+
+# Picture of the clk_core clock pins coloured by arrival at ss, on the
+# extraction that the clock-target check wrote for the final database
+clock-sinks: $(FLOW_BUILD)/final.odb
+	@test -f $(FLOW_BUILD)/clock_targets_ss.spef || { echo "run make clock-targets on final.odb first"; exit 1; }
+	CLOCK_DB=$(FLOW_BUILD)/final.odb SPEF=$(FLOW_BUILD)/clock_targets_ss.spef SINKS=$(FLOW_BUILD)/reports/clock_sinks_ss.tsv \
+	    $(OPENROAD) scripts/clock_sinks.tcl
+	python3 scripts/sink_picture.py $(FLOW_BUILD)/reports/clock_sinks_ss.tsv $(FLOW_BUILD)/reports/clock_sinks_ss.png 1000
 
 # ==== Hand-off views ==========================================================
 
