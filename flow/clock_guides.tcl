@@ -93,10 +93,30 @@ proc pin_cells {box points} {
 # deciding_8, which routed it there.
 proc lift_clock_guides {} {
     set block [ord::get_db_block]
+    lift_guides [trunk_nets $block] "clock guides: %d trunk nets"
+}
+
+# Signal nets without wires, and so about to be routed, whose pins span more
+# than the given half-perimeter
+proc long_unrouted_nets {block span} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+        set points [pin_points $net]
+        if {[llength $points] < 2} continue
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$extent > $span} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc lift_guides {nets label} {
     set tech  [[ord::get_db] getTech]
     set lift [dict create met1 met3 met2 met4]
     set stack [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
-    set nets [trunk_nets $block]
     set moved 0.0
     set changed 0
     foreach net $nets {
@@ -149,7 +169,7 @@ proc lift_clock_guides {} {
             if {$at_pin} { $guide setIsConnectedToTerm 1 }
         }
     }
-    puts [format "clock guides: %d trunk nets, %d lifted, %.0f um of guides moved to met3 and met4" \
+    puts [format "$label, %d lifted, %.0f um of guides moved to met3 and met4" \
               [llength $nets] $changed $moved]
     return $changed
 }

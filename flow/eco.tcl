@@ -553,9 +553,17 @@ puts "eco: [llength $changed] cells new, resized or moved, [expr {$rerouted + $c
 
 # ==== Detailed route ==========================================================
 
-# Trunk nets routed again take the clock layers, as in the global route stage
+# Trunk nets routed again take the clock layers, as in the global route
+# stage. So do the long signal nets that the round routes again: the global
+# router put the new repeater nets of deciding_9 (net24966) and of a trial
+# round on release 1.0's route (place20519/A, 917 um, 705 um of it on met1)
+# on met1 round the north macro row, where they broke the slew limit at
+# 0.865 and 0.836 ns. met1 and met2 have about seven times the resistance
+# of met3 and met4 per um, so the guides of a net routed again whose pins
+# span more than 200 um are moved up as well.
 source flow/clock_guides.tcl
 lift_clock_guides
+lift_guides [long_unrouted_nets $block 200.0] "signal guides: %d long nets routed again"
 
 # A pin can still be left without access. The router's log names it, and the
 # wires over its cell are removed before the next attempt.
