@@ -272,14 +272,20 @@ foreach macro $macros inputs $leaves {
 # the margin, and each clock buffer input on the pin's own net, which the
 # port's weak driver drives, made every clock group later: moving four
 # roots off it made the core 0.21 ns earlier. So one feed buffer, a
-# clkbuf_8 for its small input, takes the group from the pin and drives a
-# root for each column of two macros, beside it, and each root drives its
-# column's two macro buffers.
+# clkbuf_8 for its small input, takes the group from the pin up the middle
+# gap to a root for each column of two macros, and each root drives its
+# column's two macro buffers. The roots stand at the channel's foot above
+# the gap, not at the pin: in run deciding_10 they stood at the pin with
+# the gates and the gated roots, so that ten clock trunks climbed the 60 um
+# gap together, and the detailed router left the port buffer's net on met2
+# there (740 um, against its met4 guides), which gave 0.95 ns of slew at the
+# first branch buffers and made the plain flops 0.3 ns later.
+set column_location [list [lindex $port_location 0] [expr {$channel_low + 12000}]]
 set column_roots {}
 set column 0
 foreach x [lsort -integer [dict keys $column_inputs]] {
     lappend column_roots [drive_sinks $block $root_buffer sram_clock_column_$column \
-                              [dict get $column_inputs $x] $port_location]
+                              [dict get $column_inputs $x] $column_location]
     incr column
 }
 set sram_feed [drive_sinks $block sky130_fd_sc_hd__clkbuf_8 sram_clock_root_feed \
@@ -298,15 +304,15 @@ odb::dbNet_destroy $sram_net
 # buffer over the 2.1 mm on placement estimates, and a repeater half-way
 # made the gated flops 0.49 ns later than the others. The wire is needed
 # either way, but it need not lie ahead of the gates: the gates and the
-# roots of their trees now stand beside the pin, the gate buffer drives the
-# gates over a few um, and each gated root drives its tree over the 2 mm
-# through a repeater half-way. On placement estimates of deciding_9's
+# roots of their trees now stand at the channel's foot above the middle
+# gap, the gate buffer at the pin drives them up the gap, and each gated
+# root drives its tree over about 1.7 mm through a repeater half-way. On placement estimates of deciding_9's
 # stitched database the gated and the plain flops then arrived together,
 # 3.17 and 3.18 ns on average at ss, against 3.50 and 3.21 ns with a feed
 # of their own. The gates' enables come from the decoders' registers over the same
 # distance, with most of the 12.345 ns period to spare.
 set gate_x [lindex $port_location 0]
-set gate_y [expr {[lindex $port_location 1] + 30000}]
+set gate_y [expr {$channel_low + 20000}]
 set row_pitch 2720
 set index 0
 foreach iterm $gate_pins {
@@ -342,7 +348,7 @@ foreach iterm $gate_pins {
     [$repeater findITerm A] connect $root_net
     incr index
 }
-set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins]
+set gate_buffer [drive_sinks $block $root_buffer clk_core_gate_buffer $gate_pins $port_location]
 [$gate_buffer findITerm A] connect $pin_net
 set gate_root $gate_buffer
 odb::dbNet_destroy $gate_net
