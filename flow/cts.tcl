@@ -271,9 +271,9 @@ foreach macro $macros inputs $leaves {
 # of slew at the macro buffers on placement estimates, over the limit less
 # the margin, and each clock buffer input on the pin's own net, which the
 # port's weak driver drives, made every clock group later: moving four
-# roots off it made the core 0.21 ns earlier. So one feed buffer, a
-# clkbuf_8 for its small input, takes the group from the pin up the middle
-# gap to a root for each column of two macros, and each root drives its
+# roots off it made the core 0.21 ns earlier. So one feed buffer takes the
+# group from the pin up the middle gap to a root for each column of two
+# macros, and each root drives its
 # column's two macro buffers. The roots stand at the channel's foot above
 # the gap, not at the pin: in run deciding_10 they stood at the pin with
 # the gates and the gated roots, so that ten clock trunks climbed the 60 um
@@ -288,7 +288,11 @@ foreach x [lsort -integer [dict keys $column_inputs]] {
                               [dict get $column_inputs $x] $column_location]
     incr column
 }
-set sram_feed [drive_sinks $block sky130_fd_sc_hd__clkbuf_8 sram_clock_root_feed \
+# A clkbuf_8 feed, at the pin with its roots, had the smaller input; over
+# the gap's 470 um it made the SRAM group 0.12 ns later than a clkbuf_16
+# (2.271 against 2.150 ns mean at ss on placement estimates), which put it
+# out of its plan and cost the whole core a trim buffer
+set sram_feed [drive_sinks $block $root_buffer sram_clock_root_feed \
                    [lmap root $column_roots {$root findITerm A}] $port_location]
 [$sram_feed findITerm A] connect $pin_net
 set sram_roots [list $sram_feed]
