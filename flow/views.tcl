@@ -62,6 +62,10 @@ if {$view eq "sdc"} {
     lappend lines "# Offsets are in ns from the mean arrival at the core group: the plan, with"
     lappend lines "# a tolerance of $tolerance ns, and the offset measured on this block's"
     lappend lines "# final database with its extracted parasitics, one corner at a time."
+    # VIEWS_RUN names the run whose database the views come from
+    if {[info exists ::env(VIEWS_RUN)] && $::env(VIEWS_RUN) ne ""} {
+        lappend lines "# Measured on the final database of run $::env(VIEWS_RUN)."
+    }
     lappend lines "# clk_mem and pclk have balanced trees without a schedule."
     lappend lines "#"
     lappend lines [format "#   %-6s %-34s %6s %6s %6s  %9s %6s %6s  %s" group members "plan ss" tt ff "final ss" tt ff reason]

@@ -305,6 +305,42 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF FAIL, 27 checks passed: 6 slew pins over at ss (4 on the clock trunk, worst 0.8648 ns), record off on cell area, excepted endpoints and power; insertion at ss 3.569 ns (3.399 ns without the derate); flow returned to ``bfda012``'s in ``1c07180`` (closure.rst section 16)
+   * - ``tree_10``
+     - ``9a5f944`` to ``2ef184b``
+     - tree stage, 25 trials on ``deciding_9``'s stitched database, placement estimates at ss
+     - -
+     - -
+     - -
+     - -
+     - -
+     - closure.rst Table 18; best taken 3.308 ns insertion at ss (``2ef184b``)
+   * - ``eco_6a``
+     - ``c3700bc`` (eco and settings on ``bfda012``)
+     - eco rounds, finish and GDS on ``deciding_6``'s detailed route; sign-off electrical only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - electrical FAIL: 3 slew pins at ss, worst ``place20519/A`` 0.8357 ns on a second-round repeater net, 705 um on met1
+   * - ``eco_6b``
+     - ``95cf5dd`` (eco, clock_guides and settings on ``bfda012``)
+     - as ``eco_6a``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - electrical PASS, worst slew 0.6751 ns at ss (``u_bb3.u_sram/addr1[3]``); 174 and 30 long nets lifted to met3 and met4
+   * - ``deciding_10``
+     - ``f928308``, empty build folder, fresh checkout
+     - stopped in the first eco round
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - detailed route: insertion at ss 3.679 ns, core skew 0.703 ns, SRAM offset -1.156 ns; port buffer's net on met2 in the crowded middle gap (740 um)
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
