@@ -178,6 +178,36 @@ proc offset_error {} {
 }
 set offset_error [offset_error]
 
+# ==== Clock insertion =========================================================
+
+# The tree is sized on placement estimates. On the detailed route of the
+# tree of 2ef184b the latest core flop stood at 3.503 ns at ss against the
+# 3.5 ns target, 0.195 ns later than estimated: the port buffer's trunk and
+# a branch net that goes round macro u_bb0 are slower on their real wires.
+# A buf_16 has about 12% less delay than a clkbuf_16 at ss for the same
+# load in the Liberty tables, and gains most on such nets. So the round
+# walks the clock path of the latest core flop, tries a buf_16 for each
+# clkbuf_16 on it, keeps a swap that makes the latest core flop earlier by
+# more than 2 ps and leaves the slew at the inputs that the buffer drives
+# and beside it within the margin, and repeats on the new latest flop, until
+# that flop is 0.1 ns inside the target or no swap helps. On that detailed
+# route nine swaps took the latest flop from 3.503 to 3.338 ns.
+set insertion_target 3.40
+proc latest_core_pin {} {
+    global core_pins
+    set latest 0.0
+    set latest_pin ""
+    foreach pin $core_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
+        }
+    }
+    list $latest $latest_pin
+}
+lassign [latest_core_pin] insertion latest_pin
+
 # ==== Need for a round =======================================================
 
 # A round whose extracted wires already meet every limit changes nothing and
@@ -185,9 +215,10 @@ set offset_error [offset_error]
 set electrical_misses [regexp -all {VIOLATED} $electrical_log]
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold_worst  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns" \
-          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error]
+puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns, latest core flop %.3f ns" \
+          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error $insertion]
 if {$electrical_misses == 0 && $margin_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
+    && $insertion <= $insertion_target
     && $setup_worst >= 0.0 && $hold_worst >= 0.0 && abs($offset_error) <= $offset_window} {
     puts "eco: nothing to repair"
     save_stage $target_stage
@@ -199,6 +230,51 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# The cells of the clock path from the port to a clock pin
+proc clock_path_cells {pin} {
+    set cells {}
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        lappend cells $cell
+        set pin [lindex [get_pins -of_objects $cell -filter "direction==input"] 0]
+    }
+    return $cells
+}
+# The inputs on the net that a buffer drives and on the net that drives it
+proc clock_slews_kept {cell} {
+    global slew_limit slew_margin
+    set limit [expr {$slew_limit * (1.0 - $slew_margin / 100.0)}]
+    foreach pin [get_pins -of_objects $cell] {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            if {[get_property $load slew_max] > $limit} { return 0 }
+        }
+    }
+    return 1
+}
+set swapped 0
+for {set pass 1} {$pass <= 12 && $insertion > $insertion_target} {incr pass} {
+    set improved 0
+    foreach cell [clock_path_cells $latest_pin] {
+        if {[get_property $cell ref_name] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+        replace_cell $cell sky130_fd_sc_hd__buf_16
+        lassign [latest_core_pin] trial trial_pin
+        if {$trial < $insertion - 0.002 && [clock_slews_kept $cell]} {
+            puts [format "eco: %s made buf_16, latest core flop %.3f -> %.3f ns" [get_full_name $cell] $insertion $trial]
+            set insertion $trial
+            set latest_pin $trial_pin
+            set improved 1
+            incr swapped
+        } else {
+            replace_cell $cell sky130_fd_sc_hd__clkbuf_16
+        }
+    }
+    if {!$improved} break
+}
+puts [format "eco: %d clock buffers made buf_16, latest core flop %.3f ns (%s)" $swapped $insertion [get_full_name $latest_pin]]
+set offset_error [offset_error]
 
 # ==== SRAM offset trim ========================================================
 
