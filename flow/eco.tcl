@@ -434,18 +434,9 @@ puts "eco: [llength $read_nets] SRAM read-data nets buffered at the pin"
 # Hold repair takes the delay cells again.
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2
                                  */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
-# Design repair sizes its new buffers without wires (EST-0027), so their
-# nets are judged on extraction only in the next round. The last round
-# (ECO_TO eco) therefore leaves buffering to the steps below, which work
-# on the extracted wires: in the closure_11 trial the second round's repair
-# drove 924 um with a new buf_4 (wire25098), which sign-off read at
-# 0.797 ns.
-set last_round [expr {$target_stage eq "eco"}]
-if {!$last_round} {
-    set_dont_use $weak_buffers
-    repair_electrical -slew_margin $slew_margin -cap_margin 10
-    unset_dont_use $weak_buffers
-}
+set_dont_use $weak_buffers
+repair_electrical -slew_margin $slew_margin -cap_margin 10
+unset_dont_use $weak_buffers
 
 # ==== Drivers of remaining misses =============================================
 
@@ -493,74 +484,6 @@ proc upsize_drivers {label {only {}}} {
 set upsized_drivers [upsize_drivers extracted]
 puts "eco: [llength $upsized_drivers] drivers of remaining slew misses made larger"
 
-# ==== Repeaters on the extracted wires ========================================
-
-# A pin still within the margin or over it behind a driver of the largest
-# size has too long a wire for any driver: u_lb1.u_sram/din0[26] stayed at
-# 0.76 ns behind a buf_16 through both rounds of closure_11, since design
-# repair, blind to the extracted wires, did not buffer it. Such pins of a
-# net get a buf_8 half-way between the driver and their centroid, which
-# halves the wire that each driver sees; a point inside a macro moves out
-# past the nearest edge and its halo.
-proc outside_macros {block x y} {
-    global macro_halo
-    set offset [expr {int(($macro_halo + 2.0) * 1000)}]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {$x < [$box xMin] - $offset || $x > [$box xMax] + $offset
-            || $y < [$box yMin] - $offset || $y > [$box yMax] + $offset} continue
-        set choices [list \
-            [expr {$x - [$box xMin] + $offset}] [list [expr {[$box xMin] - $offset}] $y] \
-            [expr {[$box xMax] + $offset - $x}] [list [expr {[$box xMax] + $offset}] $y] \
-            [expr {$y - [$box yMin] + $offset}] [list $x [expr {[$box yMin] - $offset}]] \
-            [expr {[$box yMax] + $offset - $y}] [list $x [expr {[$box yMax] + $offset}]]]
-        set best 1e12
-        foreach {distance point} $choices {
-            if {$distance < $best} { set best $distance; lassign $point x y }
-        }
-    }
-    list $x $y
-}
-set repeated {}
-foreach corner {ss tt ff} {
-    foreach name [margin_slew_pins $corner] {
-        set pin [reported_pin $name]
-        if {[llength $pin] != 1} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net] || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-        if {[llength $driver] != 1} continue
-        set master [string map {sky130_fd_sc_hd__ ""} [get_property [get_cells -of_objects $driver] ref_name]]
-        if {[dict exists $larger_sizes $master] && [dict get $larger_sizes $master] ne $master} continue
-        dict set repeated [get_full_name $net] [get_full_name $pin] $pin
-    }
-}
-set repeaters 0
-dict for {net_name pins} $repeated {
-    set loads [dict values $pins]
-    set net [get_nets -of_objects [lindex $loads 0]]
-    set driver [sta::sta_to_db_pin [get_pins -of_objects $net -filter "direction==output"]]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set sum_x 0
-    set sum_y 0
-    foreach load $loads {
-        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
-    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
-    lassign [outside_macros $block $x $y] x y
-    incr repeaters
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name ${target_stage}_repeater_$repeaters -net_name ${target_stage}_repeater_net_$repeaters
-    puts [format "eco: repeater %s_repeater_%d on %s for %d pins at (%.1f, %.1f) um" $target_stage $repeaters \
-              $net_name [llength $loads] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
-puts "eco: $repeaters repeaters put half-way on extracted wires"
-
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 
@@ -596,11 +519,9 @@ foreach corner {ss tt ff} {
     read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 global_route -start_incremental
-if {!$last_round} {
-    set_dont_use $weak_buffers
-    repair_electrical -slew_margin $slew_margin -cap_margin 10
-    unset_dont_use $weak_buffers
-}
+set_dont_use $weak_buffers
+repair_electrical -slew_margin $slew_margin -cap_margin 10
+unset_dont_use $weak_buffers
 place_changed_cells $block $before
 global_route -end_incremental -congestion_report_file $reports/${target_stage}_congestion_new.rpt
 
