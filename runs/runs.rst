@@ -341,6 +341,24 @@ Table 1. Runs
      - 0
      - 0
      - detailed route: insertion at ss 3.679 ns, core skew 0.703 ns, SRAM offset -1.156 ns; port buffer's net on met2 in the crowded middle gap (740 um)
+   * - ``closure_11``
+     - ``001b836``, stages from ``deciding_10``'s detailed route
+     - sign-off
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - own checks passed (insertion 3.351 / 1.907 / 1.247 ns, core skew 0.320 ns at ss); sign-off FAIL on electrical only, 3 slew pins at ss, worst ``place20519/A`` 0.7971 ns; database lost with its machine
+   * - ``deciding_12``
+     - ``07a4689``, empty build folder, fresh checkout
+     - sign-off
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - SIGNOFF FAIL: two eco repeaters with undriven inputs (structure, equiv, rtl), 2 slew pins at ss (``u_lb1.u_sram/din0[25]`` 0.9237 ns); slack, clocks, lvs, drc passed; repeater step taken back at the head
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

@@ -40,7 +40,24 @@ at the head is therefore that of release 1.0 again (commit `1c07180`), and
 `runs/closure.rst` sections 15 and 16 record the attempt and what a next
 tree would change.
 
-The worst slew pin stands 1.7 ps inside the 0.75 ns limit at ss
+The head's flow is not that of release 1.0, and no run of it has passed
+sign-off. It holds the fifth tree (clock gates and the SRAM column roots at
+the channels' foot, a `clkbuf_16` SRAM feed, a `clk_mem` port buffer, and
+every clock net held to a 10% slew margin by the tree script) and the eco
+stage's slew margin of 10% with long rerouted nets lifted to met3 and met4
+(`runs/closure.rst` section 17). Its last full run, `deciding_12` on commit
+`07a4689` (empty build folder, fresh checkout), failed sign-off: the
+half-way repeaters of that commit's last eco round left two repeater inputs
+undriven beside fighting drivers (structure, equiv and rtl failed), and two
+pins of `u_lb1.u_sram/din0` were over the slew limit at ss (0.9237 ns). The
+head takes that repeater step back; it has not been run through sign-off
+since. An earlier stage-by-stage run on commit `001b836` from
+`deciding_10`'s detailed route met every own check, the clock targets among
+them (insertion 3.351 / 1.907 / 1.247 ns at ss / tt / ff), and failed
+sign-off only on three slew pins at ss (worst 0.7971 ns); its database was
+lost with its machine. Release 1.1 is therefore not declared.
+
+The release's worst slew pin stands 1.7 ps inside the 0.75 ns limit at ss
 (`u_bb3.u_sram/addr1[3]`, 0.7483 ns), so the margin there is thin.
 `runs/closure.rst` (sections 11 to 14), `runs/clock_tree.rst` and
 `runs/rc_correlation.rst` record the runs behind these figures.
