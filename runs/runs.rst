@@ -358,7 +358,7 @@ Table 1. Runs
      - -
      - 0
      - 0
-     - SIGNOFF FAIL: two eco repeaters with undriven inputs (structure, equiv, rtl), 2 slew pins at ss (``u_lb1.u_sram/din0[25]`` 0.9237 ns); slack, clocks, lvs, drc passed; repeater step taken back at the head
+     - SIGNOFF FAIL: two eco repeaters with undriven inputs (structure, equiv, rtl), 2 slew pins at ss (``u_lb1.u_sram/din0[25]`` 0.9237 ns); slack, clocks and lvs passed, drc had not ended when this row was written; repeater step taken back at the head
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
