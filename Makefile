@@ -24,7 +24,7 @@ FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/layer_rc.tcl
 SDC          := constraints/emporia_wvd.sdc
 
 .PHONY: FORCE all synth floorplan pdn scan place repair detail flow ci-flow \
-        check-floorplan test-floorplan-check clean-flow signoff own-checks
+        check-floorplan test-floorplan-check test-connectivity clean-flow signoff own-checks
 .DELETE_ON_ERROR:
 
 all: flow
@@ -102,10 +102,17 @@ check-floorplan: $(CHECK_DB)
 test-floorplan-check: $(FLOW_BUILD)/place.odb
 	bash tests/check_floorplan_faults.sh $(FLOW_BUILD)/place.odb
 
+# The eco rounds' connectivity check passes a stage database and must fail
+# on a copy with an open input and a second driver. Before the stitch stage
+# the scan inputs are open and allowed.
+UNSTITCHED ?= 1
+test-connectivity: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) UNSTITCHED=$(UNSTITCHED) $(OPENROAD) scripts/connectivity_test.tcl
+
 # CI stops after global placement, which it runs without timing-driven
 # reweighting to stay within its time, in a build folder of its own
 ci-flow:
-	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check
+	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check test-connectivity
 	@cat build/flow/ci/reports/times.txt
 
 # ==== Model and bench =========================================================

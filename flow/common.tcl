@@ -190,3 +190,43 @@ proc capture_registers {block} {
     }
     return [dict keys $found]
 }
+
+# Signal inputs of cells left open or on a net without a driver, and nets
+# with more than one driver: one line each. A block input port drives its
+# net; an inout pin is neither driver nor load. Inputs named in
+# open_allowed may be open (the scan inputs before the chain is stitched).
+proc connectivity_faults {block {open_allowed {}}} {
+    set faults {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            switch [$iterm getIoType] {
+                OUTPUT { incr drivers }
+                INPUT  { incr loads }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            switch [$bterm getIoType] {
+                INPUT  { incr drivers }
+                OUTPUT { incr loads }
+            }
+        }
+        if {$drivers > 1} {
+            lappend faults "net [$net getName] has $drivers drivers"
+        } elseif {$drivers == 0 && $loads > 0} {
+            lappend faults "net [$net getName] has $loads loads and no driver"
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] ni $open_allowed} {
+                lappend faults "input [$inst getName]/[[$iterm getMTerm] getName] is open"
+            }
+        }
+    }
+    return $faults
+}

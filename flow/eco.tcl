@@ -68,9 +68,22 @@ proc reported_pin {name} {
     return $pin
 }
 
+# The signal nets of those pins are routed again in this round (below),
+# whatever their driver, so that they take the upper layers
 set margin_misses 0
+set margin_nets {}
 foreach corner {ss tt ff} {
-    incr margin_misses [llength [margin_slew_pins $corner]]
+    set names [margin_slew_pins $corner]
+    incr margin_misses [llength $names]
+    foreach name $names {
+        set pin [reported_pin $name]
+        if {[llength $pin] != 1} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] ne "SIGNAL" || [$db_net isSpecial]} continue
+        dict set margin_nets [$db_net getName] 1
+    }
 }
 
 tee -quiet -variable electrical_log {
@@ -434,9 +447,18 @@ puts "eco: [llength $read_nets] SRAM read-data nets buffered at the pin"
 # Hold repair takes the delay cells again.
 set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2
                                  */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*}]
-set_dont_use $weak_buffers
-repair_electrical -slew_margin $slew_margin -cap_margin 10
-unset_dont_use $weak_buffers
+# Design repair sizes the repeaters it adds on an estimate without the real
+# route (EST-0027), and only a later round reads their extracted wires. In
+# run closure_11 the last round's repair drove 924 um with a new buf_4
+# (wire25098), which sign-off read at 0.797 ns at place20519/A. The last
+# round (ECO_TO eco) therefore adds no repeaters: it makes drivers larger
+# and routes the nets of its slew pins again on the upper layers (below).
+set last_round [expr {$target_stage eq "eco"}]
+if {!$last_round} {
+    set_dont_use $weak_buffers
+    repair_electrical -slew_margin $slew_margin -cap_margin 10
+    unset_dont_use $weak_buffers
+}
 
 # ==== Drivers of remaining misses =============================================
 
@@ -484,6 +506,29 @@ proc upsize_drivers {label {only {}}} {
 set upsized_drivers [upsize_drivers extracted]
 puts "eco: [llength $upsized_drivers] drivers of remaining slew misses made larger"
 
+# Without design repair in the last round, a driver over its capacitance
+# limit on the extracted wires is made one size larger as well
+if {$last_round} {
+    set cap_upsized 0
+    foreach corner {ss tt ff} {
+        tee -quiet -variable log [list report_check_types -max_capacitance -violators -corner $corner]
+        foreach {line name} [regexp -all -line -inline {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $log] {
+            set pin [reported_pin $name]
+            if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            set master [string map {sky130_fd_sc_hd__ ""} [get_property $cell ref_name]]
+            if {![dict exists $larger_sizes $master] || [dict get $larger_sizes $master] eq $master} {
+                puts "eco: capacitance miss at $name ($master) at $corner, no larger size"
+                continue
+            }
+            replace_cell $cell sky130_fd_sc_hd__[dict get $larger_sizes $master]
+            puts "eco: capacitance miss at $name at $corner, $master made [dict get $larger_sizes $master]"
+            incr cap_upsized
+        }
+    }
+    puts "eco: $cap_upsized drivers of capacitance misses made larger"
+}
+
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.05
 
@@ -519,9 +564,11 @@ foreach corner {ss tt ff} {
     read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 global_route -start_incremental
-set_dont_use $weak_buffers
-repair_electrical -slew_margin $slew_margin -cap_margin 10
-unset_dont_use $weak_buffers
+if {!$last_round} {
+    set_dont_use $weak_buffers
+    repair_electrical -slew_margin $slew_margin -cap_margin 10
+    unset_dont_use $weak_buffers
+}
 place_changed_cells $block $before
 global_route -end_incremental -congestion_report_file $reports/${target_stage}_congestion_new.rpt
 
@@ -627,6 +674,23 @@ foreach inst [$block getInsts] {
 set crossing [clear_wires_over $block $changed $bin]
 puts "eco: [llength $changed] cells new, resized or moved, [expr {$rerouted + $crossing}] nets to route again ($crossing crossing them)"
 
+# The nets of the pins that stood within the slew margin or over it on the
+# extraction are routed again too, on guides lifted to met3 and met4 below,
+# whatever their driver. In run closure_11, u_lb1.u_sram/din0[26] and its
+# neighbours stayed at 0.69 to 0.76 ns behind buf_16 drivers, which no
+# upsizing can help, and a half-way repeater (07a4689) broke the netlist.
+# Routing again changes wires only, and met3 and met4 have about a seventh
+# of the resistance of met1 and met2 per um.
+set margin_rerouted {}
+foreach name [dict keys $margin_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend margin_rerouted $net
+}
+puts "eco: [llength $margin_rerouted] nets of pins within the slew margin or over routed again"
+
 # ==== Detailed route ==========================================================
 
 # Trunk nets routed again take the clock layers, as in the global route
@@ -639,7 +703,11 @@ puts "eco: [llength $changed] cells new, resized or moved, [expr {$rerouted + $c
 # span more than 200 um are moved up as well.
 source flow/clock_guides.tcl
 lift_clock_guides
-lift_guides [long_unrouted_nets $block 200.0] "signal guides: %d long nets routed again"
+set lifted_nets [long_unrouted_nets $block 200.0]
+foreach net $margin_rerouted {
+    if {$net ni $lifted_nets} { lappend lifted_nets $net }
+}
+lift_guides $lifted_nets "signal guides: %d long nets and nets of slew pins routed again"
 
 # A pin can still be left without access. The router's log names it, and the
 # wires over its cell are removed before the next attempt.
@@ -678,5 +746,18 @@ check_antennas -report_file $reports/${target_stage}_antennas.txt
 set channel [open $reports/${target_stage}_violations.txt w]
 puts $channel "router violations [detailed_route_num_drvs]"
 close $channel
+
+# ==== Connectivity ============================================================
+
+# In run deciding_12 two repeaters of an eco round were left with undriven
+# inputs beside nets with two drivers, which only sign-off found. The round
+# now stops before it saves a database with a signal input left open or on
+# a net without a driver, or a net with more than one driver.
+set faults [connectivity_faults $block]
+if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] { puts "eco: $fault" }
+    error "[llength $faults] connectivity faults after the round"
+}
+puts "eco: connectivity kept, every signal input driven once"
 
 save_stage $target_stage
