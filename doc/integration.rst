@@ -19,11 +19,12 @@ GDS, an abstract LEF, Liberty models at ss and ff, a netlist, SPEF and the
 SDC of both modes. Ports and registers are given in the Emporia-WVD interface
 specification.
 
-Every figure in these notes is from run ``deciding_6``, one ``make signoff`` from
-an empty build folder, and from ``make views`` on its final database.
-Its sign-off passed, and the project's own checks passed except the
-``clk_core`` insertion delay at ss (section 6). Figures that rest on the
-typical-only SRAM models are marked as estimates.
+Every figure in these notes is from run ``deciding_13``, one ``make signoff``
+on commit ``dbd205e`` from an empty build folder, and from ``make views`` on
+its final database. Its sign-off passed every group but the comparison with
+the figures recorded for release 1.0 (section 9), and every one of the
+project's own checks passed. Figures that rest on the typical-only SRAM
+models are marked as estimates.
 
 Placement
 =========
@@ -66,9 +67,9 @@ Pins
 Signal pins sit on the west edge on met3 (1.20 x 0.30 um) and on the south
 edge on met2 (0.14 x 0.56 um), and no pin lies on a notch edge or in the
 keep-out band. Table 2 gives each stretch of pins as found in the views of
-run ``deciding_6``, from the first to the last pin centre along the edge.
+run ``deciding_13``, from the first to the last pin centre along the edge.
 
-Table 2. Pin stretches, run ``deciding_6``
+Table 2. Pin stretches, run ``deciding_13``
 
 ==========  ======  ======  ====  =====================  ==================================
 stretch     edge    layer   pins  span (um)              ports
@@ -106,7 +107,7 @@ keep-out band, so the chip grid reaches the arm's east ends across the band.
 If it cannot, the arm is fed from the west alone and its drop must be run
 again. Table 3 gives the feed points, 84 for each net.
 
-Table 3. Feed points assumed by the IR run, run ``deciding_6``
+Table 3. Feed points assumed by the IR run, run ``deciding_13``
 
 ===================================  ==================  ====================
 straps                               x (um)              y (um)
@@ -121,11 +122,11 @@ IR drop
 -------
 
 The block's limit is 3% static drop per rail between its feed points and its
-cells, with each macro held at its Liberty power. Run ``deciding_6`` had
-14.8 mV (0.82%) on VPWR and 14.2 mV (0.79%) on VGND, at 110.1 mW in all of
-which the macros took 36.0 mW (estimates). Drops add across the levels, so the chip's
-own budget for its grid up to the feed points is its limit less the block's
-drop.
+cells, with each macro held at its Liberty power. Run ``deciding_13`` had
+13.9 mV (0.77%) on VPWR and 13.2 mV (0.73%) on VGND, at 103.0 mW in all, of
+which the macros took 36.0 mW (estimates). Drops add across the levels, so
+the chip's own budget for its grid up to the feed points is its limit less
+the block's drop.
 
 Clocks and resets
 =================
@@ -136,18 +137,19 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing is
 synchronized inside the block. Insertion delays are counted from an ideal
 edge at the clock pin. Table 4 gives the clocks and the insertion delays
-that the timing models of run ``deciding_6`` carry, from the least to the
-greatest register latency.
+that the timing models of run ``deciding_13`` carry, from the least to the
+greatest register latency. The pin load is the greater of the two models'
+pin capacitances.
 
-Table 4. Clocks, run ``deciding_6``
+Table 4. Clocks, run ``deciding_13``
 
 ========  =========  ==============  ===============  ==========  ==============  ==============
 clock     frequency  period func /   setup / hold     pin load    insertion ss    insertion ff
                      shift (ns)      uncertainty      (fF)        (ns)            (ns)
 ========  =========  ==============  ===============  ==========  ==============  ==============
-clk_core  81 MHz     12.345 / 50     0.371 / 0.05     26.3        2.07 to 3.65    0.79 to 1.38
-clk_mem   100 MHz    10.0 / 50       0.30 / 0.05      49.8        1.14 to 1.30    0.45 to 0.51
-pclk      40 MHz     25.0 / 50       0.75 / 0.05      34.7        0.72 to 0.77    0.28 to 0.31
+clk_core  81 MHz     12.345 / 50     0.371 / 0.05     31.8        1.61 to 2.90    0.60 to 1.08
+clk_mem   100 MHz    10.0 / 50       0.30 / 0.05      9.0         1.40 to 1.59    0.55 to 0.62
+pclk      40 MHz     25.0 / 50       0.75 / 0.05      34.1        0.75 to 0.78    0.30 to 0.31
 ========  =========  ==============  ===============  ==========  ==============  ==============
 
 The ``clk_core`` spread includes the read capture registers of the skew
@@ -178,45 +180,45 @@ ports                           clock     delay outside the block    period
 ==============================  ========  =========================  ========
 
 Table 6 gives the block's own figures at each input group, as the timing
-models of run ``deciding_6`` state them. Setup and hold are counted from an
+models of run ``deciding_13`` state them. Setup and hold are counted from an
 ideal clock edge at the clock pin, and each is the worst port of its group.
 The reset pins have setup arcs only, since they have no hold check.
 
-Table 6. Input timing of the models, run ``deciding_6`` (ns)
+Table 6. Input timing of the models, run ``deciding_13`` (ns)
 
 ==================  ========  ========  ========  ========  ========
 group               clock     setup ss  hold ss   setup ff  hold ff
 ==================  ========  ========  ========  ========  ========
-``s_axis_t*``       clk_mem   1.531     0.606     0.382     0.314
-``m_axis_tready``   clk_mem   2.249     0.011     0.587     0.091
-``apb_*``           pclk      4.102     -0.089    1.104     0.027
-``scan_in`` 0-5     clk_core  -0.757    2.316     -0.425    0.885
-``scan_in`` 6       clk_mem   0.193     0.166     -0.029    0.131
-``scan_in`` 7       pclk      1.464     -0.927    0.373     -0.269
-resets              clk_core  -2.221    -         -0.855    -
-resets              clk_mem   0.215     -         0.074     -
-resets              pclk      0.104     -         0.033     -
+``s_axis_t*``       clk_mem   1.323     0.781     0.302     0.379
+``m_axis_tready``   clk_mem   1.976     0.275     0.482     0.191
+``apb_*``           pclk      4.067     -0.092    1.100     0.026
+``scan_in`` 0-5     clk_core  -0.276    1.838     -0.233    0.716
+``scan_in`` 6       clk_mem   -0.125    0.492     -0.145    0.251
+``scan_in`` 7       pclk      1.467     -0.929    0.374     -0.270
+resets              clk_core  -1.551    -         -0.602    -
+resets              clk_mem   -0.099    -         -0.041    -
+resets              pclk      0.115     -         0.036     -
 ==================  ========  ========  ========  ========  ========
 
 Table 7 gives the clock-to-output figures at a 10 fF load. The models hold
 the latest clock-to-output only, so the least one is given from the block's
 own paths on the extracted database, for the chip's hold checks.
 
-Table 7. Output timing, run ``deciding_6`` (ns)
+Table 7. Output timing, run ``deciding_13`` (ns)
 
 ==================  ========  ==========  ==========  ==========  ==========
 group               clock     latest ss   least ss    latest ff   least ff
                               (model)     (block)     (model)     (block)
 ==================  ========  ==========  ==========  ==========  ==========
-``s_axis_tready``   clk_mem   5.415       3.332       1.756       1.228
-``m_axis_t*``       clk_mem   3.071       2.175       1.082       0.788
-``apb_*``           pclk      4.189       1.971       1.403       0.688
-``irq``             pclk      1.927       1.813       0.666       0.642
+``s_axis_tready``   clk_mem   5.452       3.626       1.837       1.333
+``m_axis_t*``       clk_mem   3.336       2.477       1.197       0.902
+``apb_*``           pclk      4.175       1.972       1.400       0.688
+``irq``             pclk      1.915       1.799       0.662       0.636
 ==================  ========  ==========  ==========  ==========  ==========
 
 ``apb_prdata`` and ``apb_pslverr`` also depend on ``apb_psel`` and
 ``apb_penable`` within the same cycle, which the models give as combinational
-arcs of up to 1.50 ns at ss and 0.52 ns at ff.
+arcs of up to 1.75 ns at ss and 0.58 ns at ff.
 
 Resets
 ------
@@ -233,10 +235,10 @@ Test
 ====
 
 Every flop is a scan flop. Table 8 gives the eight chains of run
-``deciding_6``. Chains stay within one clock domain and never end on the first
+``deciding_13``. Chains stay within one clock domain and never end on the first
 stage of a synchronizer.
 
-Table 8. Scan chains, run ``deciding_6``
+Table 8. Scan chains, run ``deciding_13``
 
 =====  ========  ==========
 chain  clock     flops
@@ -250,10 +252,11 @@ chain  clock     flops
 while chains shift. ``scan_en`` opens every clock gate and selects the scan
 inputs. ``test_mode`` takes the flop resets straight from the reset pins,
 which must stay deasserted while chains shift. The tester drives all three
-clocks at 20 MHz from one source. Chains 0 to 5 end on the read capture
+clocks at 20 MHz from one source. Chains 1 to 5 end on read capture
 registers of the SRAM group, which run about 1 ns ahead of the core flops, so
-``scan_out[0]`` to ``scan_out[5]`` change earlier than the port registers of
-``clk_core`` would.
+``scan_out[1]`` to ``scan_out[5]`` change earlier than the port registers of
+``clk_core`` would. Chain 0 holds no read capture register and ends on a core
+flop.
 
 Skew schedule
 =============
@@ -263,16 +266,16 @@ hand-off SDC of each mode (``make views``) opens with the same table, filled
 from the clock script's reports on the same final database, and the source
 SDC in ``constraints/`` gives the plan only. Offsets are from the mean
 arrival at the core group, and Table 9 gives the plan and the offsets that
-the clock script measured on the routed tree of run ``deciding_6``.
+the clock script measured on the routed tree of run ``deciding_13``.
 
 Table 9. Skew schedule of ``clk_core`` (ns)
 
 =====  ===================================  ======================  ========================  =====================================
-group  members                              plan ss / tt / ff       deciding_6 ss / tt / ff   reason
+group  members                              plan ss / tt / ff       deciding_13 ss / tt / ff  reason
 =====  ===================================  ======================  ========================  =====================================
 core   every ``clk_core`` register but the  0 / 0 / 0               0 / 0 / 0                 reference
        read capture registers
-SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -1.011 / -0.563 / -0.379  the stage after each read capture
+SRAM   ``clk0`` and ``clk1`` of the eight   -1.00 / -0.57 / -0.39   -0.972 / -0.539 / -0.359  the stage after each read capture
        macros and their 256 ``dout1``                                                         gains 1 ns at ss
        capture registers
 =====  ===================================  ======================  ========================  =====================================
@@ -281,17 +284,15 @@ Paths from registers into the macros give up the same 1 ns of the 12.345 ns
 period. The capture registers share their macro's arrival because ``dout1``
 holds only until shortly after the next rising edge of ``clk1``.
 
-The measured offsets are those of the clock script on the extracted SPEF of
-run ``deciding_6``, each within its window. The same measurement gives 4.102 ns
-of insertion delay at ss against the 3.5 ns target, 0.584 ns of core group
-skew and 0.205 ns of SRAM group skew, and tt and ff meet every target. The
-script applies the SDC's 5% late derate and drives the clock pin with its
-``buf_2``. Without the derate the latest ``clk_core`` register is reached
-at 3.906 ns, and from an ideal edge at the pin, as the ss timing model
-counts it, at 3.655 ns, which is still over the target. The chip must
-therefore allow for up to about 4.1 ns of ``clk_core`` insertion delay at ss
-behind a driver of that strength when it balances its own ``clk_core``
-registers against the block's ports.
+The measured offsets are those of the clock script on the final database of
+run ``deciding_13`` with its extracted parasitics, each within its window.
+The same measurement gives 3.351 ns of insertion delay at ss, which meets the
+3.5 ns target, with 0.321 ns of core group skew and 0.309 ns of SRAM group
+skew. The insertion delay is 1.907 ns at tt and 1.246 ns at ff, and both
+corners meet every target. The script applies the SDC's 5% late derate and
+drives the clock pin with its ``buf_2``. From an ideal edge at the pin, as
+the ss timing model counts it, the latest ``clk_core`` register is reached at
+2.90 ns (Table 4).
 
 SRAM views
 ==========
@@ -300,17 +301,17 @@ The kit has a typical view only of the macro (tt, 1.8 V, 25 C). The sign-off
 constraints derate the macro's arcs by 10% at every corner, and the project's
 SRAM timing script also times every macro arc with delays, setup and hold
 scaled by 1.8 at ss and 0.7 at ff. Table 10 gives that result for run
-``deciding_6``. Its figures are estimates.
+``deciding_13``. Its figures are estimates.
 
-Table 10. SRAM paths at scaled views, run ``deciding_6`` (estimates)
+Table 10. SRAM paths at scaled views, run ``deciding_13`` (estimates)
 
 ======  =====  ========  ========  ==================================
 corner  check  path      slack     worst end
 ======  =====  ========  ========  ==================================
-ss      setup  into      2.399 ns  ``u_lb0.u_sram/din0[28]``
-ss      setup  out of    2.300 ns  ``lb0_read_data[12]_reg/D``
-ff      hold   into      0.475 ns  ``u_ob0.u_sram/addr1[2]``
-ff      hold   out of    6.381 ns  ``ob1_read_data[27]_reg/D``
+ss      setup  into      2.422 ns  ``u_lb0.u_sram/din0[31]``
+ss      setup  out of    4.019 ns  ``bb_read_data[116]_reg/D``
+ff      hold   into      0.463 ns  ``u_ob0.u_sram/addr1[2]``
+ff      hold   out of    6.383 ns  ``bb_read_data[1]_reg/D``
 ======  =====  ========  ========  ==================================
 
 The SRAM power in the IR figure is the typical view's own and is an estimate
@@ -350,7 +351,7 @@ are held at 0 in them and have no arcs, and ``scan_out`` is gated by
 ``scan_en``, so it has none either. Setup and hold are scalar, and
 clock-to-output is a table of the load. The models' output tables include the
 driver's delay into the load but not the block's output wire, which put them
-0.009 to 0.054 ns above the block's own paths in run ``deciding_6``.
+0.011 to 0.055 ns above the block's own paths in run ``deciding_13``.
 
 The SDC views are for flat timing with the netlist and the SPEF. Their input
 and output delays use ``-reference_pin`` on a register clock pin inside the
@@ -373,12 +374,16 @@ layout.
 What was run
 ============
 
-Run ``deciding_6`` ran ``make signoff`` from an empty build folder, and its
-sign-off passed in both modes at every corner. ``make views`` and its check
-ran on its final database, and every check passed. Run ``deciding_5`` of
-the same flow wrote byte-identical databases, and on its copy the fault test
-(``make test-views-check``) failed the check on each of its seven planted
-faults and ``signoff run --release`` passed. Not checked
-by the project are the LEF in a chip-level placement and route, the models
-in a chip-level timing run, and the GDS in a DRC run with the DAC in the
-notch.
+Run ``deciding_13`` ran ``make signoff`` on commit ``dbd205e`` from an empty
+build folder in a fresh checkout. Every sign-off group passed except
+``record``, and timing passed in both modes at every corner. ``record``
+failed because two figures differed from those recorded for release 1.0
+(power 103.03 mW against 110.06 mW, and 801 excepted endpoints against 803).
+The groups ``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
+nothing to check in this configuration. Every one of the project's own checks
+passed on the final database. ``make views`` ran on that database, and its
+check passed 28 of 28. The fault test of the views
+(``make test-views-check``) and ``signoff run --release`` were not run on
+it. Not checked by the project are the LEF in a chip-level placement and
+route, the models in a chip-level timing run, and the GDS in a DRC run with
+the DAC in the notch.

@@ -359,6 +359,24 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF FAIL: two eco repeaters with undriven inputs (structure, equiv, rtl), 2 slew pins at ss (``u_lb1.u_sram/din0[25]`` 0.9237 ns); slack, clocks and lvs passed, drc had not ended when this row was written; repeater step taken back at the head
+   * - ``deciding_13``
+     - ``dbd205e``, empty build folder, fresh checkout
+     - sign-off
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - cell area 635,240 um2, power 103.03 mW (estimate); own checks passed (insertion 3.351 / 1.907 / 1.246 ns, core skew 0.321 ns, SRAM offset -0.972 ns at ss); worst slew pin at ss ``u_lb1.u_sram/addr1[4]`` 0.651 ns; SIGNOFF FAIL on ``record`` alone (power 103.03 against the recorded 110.06 mW, excepted endpoints 801 against 803); 1 h 26 min
+   * - ``record_13``
+     - ``dbd205e``, on ``deciding_13``'s database
+     - sign-off ``--record``
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 groups; ``runs/signoff.csv`` written from it
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
