@@ -19,12 +19,11 @@ GDS, an abstract LEF, Liberty models at ss and ff, a netlist, SPEF and the
 SDC of both modes. Ports and registers are given in the Emporia-WVD interface
 specification.
 
-Every figure in these notes is from run ``deciding_13``, one ``make signoff``
-on commit ``dbd205e`` from an empty build folder, and from ``make views`` on
-its final database. Its sign-off passed every group but the comparison with
-the figures recorded for release 1.0 (section 9), and every one of the
-project's own checks passed. Figures that rest on the typical-only SRAM
-models are marked as estimates.
+Every figure in these notes is from run ``deciding_14``, one ``make signoff``
+on commit ``5f08d84`` (release 1.1) from an empty build folder, and from
+``make views`` on its final database. Its sign-off passed, and every one of
+the project's own checks passed (section 9). Figures that rest on the
+typical-only SRAM models are marked as estimates.
 
 Placement
 =========
@@ -67,9 +66,9 @@ Pins
 Signal pins sit on the west edge on met3 (1.20 x 0.30 um) and on the south
 edge on met2 (0.14 x 0.56 um), and no pin lies on a notch edge or in the
 keep-out band. Table 2 gives each stretch of pins as found in the views of
-run ``deciding_13``, from the first to the last pin centre along the edge.
+run ``deciding_14``, from the first to the last pin centre along the edge.
 
-Table 2. Pin stretches, run ``deciding_13``
+Table 2. Pin stretches, run ``deciding_14``
 
 ==========  ======  ======  ====  =====================  ==================================
 stretch     edge    layer   pins  span (um)              ports
@@ -107,7 +106,7 @@ keep-out band, so the chip grid reaches the arm's east ends across the band.
 If it cannot, the arm is fed from the west alone and its drop must be run
 again. Table 3 gives the feed points, 84 for each net.
 
-Table 3. Feed points assumed by the IR run, run ``deciding_13``
+Table 3. Feed points assumed by the IR run, run ``deciding_14``
 
 ===================================  ==================  ====================
 straps                               x (um)              y (um)
@@ -122,7 +121,7 @@ IR drop
 -------
 
 The block's limit is 3% static drop per rail between its feed points and its
-cells, with each macro held at its Liberty power. Run ``deciding_13`` had
+cells, with each macro held at its Liberty power. Run ``deciding_14`` had
 13.9 mV (0.77%) on VPWR and 13.2 mV (0.73%) on VGND, at 103.0 mW in all, of
 which the macros took 36.0 mW (estimates). Drops add across the levels, so
 the chip's own budget for its grid up to the feed points is its limit less
@@ -137,11 +136,11 @@ Clocks
 The three clocks are asynchronous to each other, and every crossing is
 synchronized inside the block. Insertion delays are counted from an ideal
 edge at the clock pin. Table 4 gives the clocks and the insertion delays
-that the timing models of run ``deciding_13`` carry, from the least to the
+that the timing models of run ``deciding_14`` carry, from the least to the
 greatest register latency. The pin load is the greater of the two models'
 pin capacitances.
 
-Table 4. Clocks, run ``deciding_13``
+Table 4. Clocks, run ``deciding_14``
 
 ========  =========  ==============  ===============  ==========  ==============  ==============
 clock     frequency  period func /   setup / hold     pin load    insertion ss    insertion ff
@@ -180,11 +179,11 @@ ports                           clock     delay outside the block    period
 ==============================  ========  =========================  ========
 
 Table 6 gives the block's own figures at each input group, as the timing
-models of run ``deciding_13`` state them. Setup and hold are counted from an
+models of run ``deciding_14`` state them. Setup and hold are counted from an
 ideal clock edge at the clock pin, and each is the worst port of its group.
 The reset pins have setup arcs only, since they have no hold check.
 
-Table 6. Input timing of the models, run ``deciding_13`` (ns)
+Table 6. Input timing of the models, run ``deciding_14`` (ns)
 
 ==================  ========  ========  ========  ========  ========
 group               clock     setup ss  hold ss   setup ff  hold ff
@@ -204,7 +203,7 @@ Table 7 gives the clock-to-output figures at a 10 fF load. The models hold
 the latest clock-to-output only, so the least one is given from the block's
 own paths on the extracted database, for the chip's hold checks.
 
-Table 7. Output timing, run ``deciding_13`` (ns)
+Table 7. Output timing, run ``deciding_14`` (ns)
 
 ==================  ========  ==========  ==========  ==========  ==========
 group               clock     latest ss   least ss    latest ff   least ff
@@ -235,10 +234,10 @@ Test
 ====
 
 Every flop is a scan flop. Table 8 gives the eight chains of run
-``deciding_13``. Chains stay within one clock domain and never end on the first
+``deciding_14``. Chains stay within one clock domain and never end on the first
 stage of a synchronizer.
 
-Table 8. Scan chains, run ``deciding_13``
+Table 8. Scan chains, run ``deciding_14``
 
 =====  ========  ==========
 chain  clock     flops
@@ -266,12 +265,12 @@ hand-off SDC of each mode (``make views``) opens with the same table, filled
 from the clock script's reports on the same final database, and the source
 SDC in ``constraints/`` gives the plan only. Offsets are from the mean
 arrival at the core group, and Table 9 gives the plan and the offsets that
-the clock script measured on the routed tree of run ``deciding_13``.
+the clock script measured on the routed tree of run ``deciding_14``.
 
 Table 9. Skew schedule of ``clk_core`` (ns)
 
 =====  ===================================  ======================  ========================  =====================================
-group  members                              plan ss / tt / ff       deciding_13 ss / tt / ff  reason
+group  members                              plan ss / tt / ff       deciding_14 ss / tt / ff  reason
 =====  ===================================  ======================  ========================  =====================================
 core   every ``clk_core`` register but the  0 / 0 / 0               0 / 0 / 0                 reference
        read capture registers
@@ -285,7 +284,7 @@ period. The capture registers share their macro's arrival because ``dout1``
 holds only until shortly after the next rising edge of ``clk1``.
 
 The measured offsets are those of the clock script on the final database of
-run ``deciding_13`` with its extracted parasitics, each within its window.
+run ``deciding_14`` with its extracted parasitics, each within its window.
 The same measurement gives 3.351 ns of insertion delay at ss, which meets the
 3.5 ns target, with 0.321 ns of core group skew and 0.309 ns of SRAM group
 skew. The insertion delay is 1.907 ns at tt and 1.246 ns at ff, and both
@@ -301,9 +300,9 @@ The kit has a typical view only of the macro (tt, 1.8 V, 25 C). The sign-off
 constraints derate the macro's arcs by 10% at every corner, and the project's
 SRAM timing script also times every macro arc with delays, setup and hold
 scaled by 1.8 at ss and 0.7 at ff. Table 10 gives that result for run
-``deciding_13``. Its figures are estimates.
+``deciding_14``. Its figures are estimates.
 
-Table 10. SRAM paths at scaled views, run ``deciding_13`` (estimates)
+Table 10. SRAM paths at scaled views, run ``deciding_14`` (estimates)
 
 ======  =====  ========  ========  ==================================
 corner  check  path      slack     worst end
@@ -351,7 +350,7 @@ are held at 0 in them and have no arcs, and ``scan_out`` is gated by
 ``scan_en``, so it has none either. Setup and hold are scalar, and
 clock-to-output is a table of the load. The models' output tables include the
 driver's delay into the load but not the block's output wire, which put them
-0.011 to 0.055 ns above the block's own paths in run ``deciding_13``.
+0.011 to 0.055 ns above the block's own paths in run ``deciding_14``.
 
 The SDC views are for flat timing with the netlist and the SPEF. Their input
 and output delays use ``-reference_pin`` on a register clock pin inside the
@@ -374,16 +373,17 @@ layout.
 What was run
 ============
 
-Run ``deciding_13`` ran ``make signoff`` on commit ``dbd205e`` from an empty
-build folder in a fresh checkout. Every sign-off group passed except
-``record``, and timing passed in both modes at every corner. ``record``
-failed because two figures differed from those recorded for release 1.0
-(power 103.03 mW against 110.06 mW, and 801 excepted endpoints against 803).
-The groups ``lock``, ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
-nothing to check in this configuration. Every one of the project's own checks
-passed on the final database. ``make views`` ran on that database, and its
-check passed 28 of 28. The fault test of the views
-(``make test-views-check``) and ``signoff run --release`` were not run on
-it. Not checked by the project are the LEF in a chip-level placement and
-route, the models in a chip-level timing run, and the GDS in a DRC run with
-the DAC in the notch.
+Run ``deciding_14`` ran ``make signoff`` on commit ``5f08d84`` from an
+empty build folder in a fresh checkout, and the verdict was SIGNOFF PASS,
+with timing passing in both modes at every corner. The groups ``lock``,
+``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to check in
+this configuration. Every one of the project's own checks passed on the
+final database. ``make views`` ran on that database, and its check passed
+28 of 28, and the fault test of the views (``make test-views-check``)
+failed the check on each of its seven planted faults.
+``signoff run --release`` on the same database passed with the release
+bars.
+Run ``deciding_13`` on commit ``dbd205e``, whose flow scripts are the same,
+wrote a final database equal by MD5. Not checked by the project are the
+LEF in a chip-level placement and route, the models in a chip-level timing
+run, and the GDS in a DRC run with the DAC in the notch.

@@ -377,6 +377,33 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF PASS, 28 groups; ``runs/signoff.csv`` written from it
+   * - ``release_13``
+     - ``5f08d84``, on ``deciding_13``'s database
+     - sign-off ``--release``
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 29 groups, ``record`` among them; ``make test-views-check`` on ``deciding_13``'s views failed the check on each of its 7 planted faults
+   * - ``deciding_14``
+     - ``5f08d84``, empty build folder, fresh checkout
+     - sign-off
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 groups; every own check passed (insertion 3.351 / 1.907 / 1.246 ns); final database equal to ``deciding_13``'s by MD5; release 1.1; 1 h 38 min
+   * - ``release_14``
+     - ``5f08d84``, on ``deciding_14``'s database
+     - sign-off ``--release``
+     - +0.376
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 29 groups; views 28 of 28 and their fault test passed on the same database
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

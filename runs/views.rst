@@ -314,3 +314,53 @@ scan_in          clk_mem   setup                0.193     0.193     -0.029    -0
 scan_in          pclk      hold                 -0.927    -0.927    -0.269    -0.269
 scan_in          pclk      setup                1.464     1.464     0.373     0.373
 ===============  ========  ===================  ========  ========  ========  ========
+
+
+Views of ``deciding_14``
+========================
+
+``make views`` ran on the final database of ``deciding_14`` (commit
+``5f08d84``, release 1.1) in the same checkout and build folder, and all 28
+checks passed. It ran on ``deciding_13``'s final database, which is equal
+by MD5, and wrote the same record but for the run's name.
+``make test-views-check`` failed the check on each of its seven planted
+faults, on both. The hand-off SDC gives the offsets measured on that
+database, -0.972, -0.539 and -0.359 ns at ss, tt and ff. The pin stretches
+and the LEF against the GDS are as for ``deciding_5``. Against
+``deciding_5`` the new tree moved the clock insertion of the models
+(``clk_core`` 3.655 to 2.901 ns at ss, ``clk_mem`` 1.299 to 1.592 ns, the
+latter behind its new port buffer) and with it every port figure of those
+clocks. The model table of the record follows, copied unchanged.
+
+Model against block timing (ns, worst port of each group)
+
+===============  ========  ===================  ========  ========  ========  ========
+group            clock     figure               model ss  block ss  model ff  block ff
+===============  ========  ===================  ========  ========  ========  ========
+apb inputs       pclk      hold                 -0.092    -0.092    0.026     0.026
+apb inputs       pclk      setup                4.067     4.067     1.100     1.101
+apb outputs      pclk      clock to output max  4.175     4.130     1.400     1.381
+apb outputs      pclk      clock to output min  -         1.972     -         0.688
+clock insertion  clk_core  max clock tree path  2.901     -         1.085     -
+clock insertion  clk_mem   max clock tree path  1.592     -         0.616     -
+clock insertion  pclk      max clock tree path  0.775     -         0.311     -
+irq              pclk      clock to output max  1.915     1.869     0.662     0.644
+irq              pclk      clock to output min  -         1.799     -         0.636
+m_axis outputs   clk_mem   clock to output max  3.336     3.281     1.197     1.172
+m_axis outputs   clk_mem   clock to output min  -         2.477     -         0.902
+m_axis_tready    clk_mem   hold                 0.275     0.275     0.191     0.191
+m_axis_tready    clk_mem   setup                1.976     1.976     0.482     0.482
+resets           clk_core  setup                -1.551    -1.551    -0.602    -0.602
+resets           clk_mem   setup                -0.099    -0.099    -0.041    -0.041
+resets           pclk      setup                0.115     0.115     0.036     0.036
+s_axis inputs    clk_mem   hold                 0.781     0.780     0.379     0.379
+s_axis inputs    clk_mem   setup                1.323     1.323     0.302     0.302
+s_axis_tready    clk_mem   clock to output max  5.452     5.432     1.837     1.825
+s_axis_tready    clk_mem   clock to output min  -         3.626     -         1.333
+scan_in          clk_core  hold                 1.838     1.838     0.716     0.716
+scan_in          clk_core  setup                -0.276    -0.276    -0.233    -0.234
+scan_in          clk_mem   hold                 0.492     0.492     0.251     0.251
+scan_in          clk_mem   setup                -0.125    -0.125    -0.145    -0.145
+scan_in          pclk      hold                 -0.929    -0.929    -0.270    -0.270
+scan_in          pclk      setup                1.467     1.467     0.374     0.374
+===============  ========  ===================  ========  ========  ========  ========
