@@ -25,7 +25,12 @@ met, the `clk_core` insertion delay at ss among them (3.351 ns against
 The worst slew pin stands 99 ps inside the 0.75 ns limit at ss
 (`u_lb1.u_sram/addr1[4]`, 0.6511 ns), against 1.7 ps in release 1.0.
 `runs/closure.rst` section 17 records the tree trials and the eco changes
-behind these figures, and `runs/runs.rst` lists every run.
+behind these figures, and `runs/runs.rst` lists every run. Three
+things remain open without a failing check: the cause of the undriven eco
+repeaters of run `deciding_12` (the step was taken back, and each eco round
+now stops on an open or doubly driven input), the one fewer timed and two
+fewer excepted endpoints against release 1.0, and the fact that the last
+eco round's rerouted nets are read again only by sign-off.
 
 The RTL is frozen. Synthesis keeps every RTL register apart and named, so
 the frozen netlist has 51,191 cells (51,183 standard cells and the 8 macros)
