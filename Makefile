@@ -178,17 +178,22 @@ sram-timing:
 FORCE:
 
 include flow/backend.mk
+include eco/error_clear/eco.mk
 
 # The whole sign-off: every stage to GDS, the signoff command in both modes
 # and every corner, and beside it the project's own checks on the final
-# database. Each check runs even when another one fails, and the target
-# fails at the end.
+# database. The ERROR_COUNT clear change is built on that database at the
+# same time, and signed off with its own checks after it. Each check runs
+# even when another one fails, and the target fails at the end.
 signoff: gds
 	@failed=0; \
 	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	$(MAKE) eco-gds > $(LOGS)/eco_build.log 2>&1 & eco=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
 	wait $$own || failed=1; \
 	cat $(LOGS)/own_checks.log; \
+	wait $$eco || { failed=1; tail -n 40 $(LOGS)/eco_build.log; }; \
+	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
 own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
@@ -203,11 +208,11 @@ own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
 
 # ==== Continuous integration ==================================================
 
-# The four steps share no files, so the sign-off checks of the bench run
-# beside the placement of the CI flow
+# The five steps share no files, so the sign-off checks of the bench and of
+# the change's patched bench run beside the placement of the CI flow
 ci:
-	$(MAKE) -j 4 --output-sync=target model-test cases-check signoff-ci early
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j 5 --output-sync=target model-test cases-check signoff-ci signoff-eco-ci early
+	@echo "ci: 5 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

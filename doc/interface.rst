@@ -100,9 +100,10 @@ decoders keep filling the other side meanwhile.
 Registers
 =========
 
-Registers are 32 bits wide at word addresses. Table 2 gives the map. An
-access to an address not in the table, or a write to a read-only register,
-gives ``apb_pslverr`` = 1 and changes nothing; a read then returns 0.
+Registers are 32 bits wide at word addresses. Table 2 gives the map of
+release 1.2. An access to an address not in the table, or a write to a
+read-only register, gives ``apb_pslverr`` = 1 and changes nothing; a read
+then returns 0.
 ``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. Every
 transfer completes with no wait state, except while the register file leaves
 reset: ``apb_pready`` is low during ``presetn`` and for two ``pclk`` cycles
@@ -113,7 +114,7 @@ Table 2. Register map
 =======  ==============  ====  =================================================
 address  name            type  fields
 =======  ==============  ====  =================================================
-0x000    ID              RO    0x57564401
+0x000    ID              RO    0x57564402
 0x004    CONTROL         RW    0 ``ENABLE``
 0x008    FORMAT          RW    0 ``BAYER``, 1 ``INTERLACED``
 0x00C    GEOMETRY        RW    3:0 ``TILES`` (1 to 8), 27:16 ``ROWS``
@@ -123,12 +124,23 @@ address  name            type  fields
 0x018    IRQ_ENABLE      RW    3:0, as ``IRQ_STATUS``
 0x01C    PAIR_COUNT      RO    15:0, pairs completed
 0x020    SECTION_COUNT   RO    15:0, sections completed by the level-1 pass
-0x024    ERROR_COUNT     RO    15:0, header and decode error events
+0x024    ERROR_COUNT     WC    15:0, header and decode error events
 0x028    INPUT_PACKETS   RO    15:0, input beats with ``s_axis_tlast``
 =======  ==============  ====  =================================================
 
 Reset values are 0, except ``GEOMETRY``, which resets to ``TILES`` = 8 and
 ``ROWS`` = 1080 (0x04380008). Counters wrap at 65,535.
+
+``ERROR_COUNT`` is cleared by a write (type WC). Any write to 0x024 clears it
+to 0 and completes with ``apb_pslverr`` = 0, whatever ``apb_pwdata`` and
+``apb_pstrb`` hold, so the firmware can start a new count without
+``presetn``, which would also clear ``FORMAT``, ``GEOMETRY`` and
+``IRQ_ENABLE``. The write takes effect at the ``pclk`` edge that ends its
+access phase, as every register write does.
+
+Release 1.1 and earlier read ``ID`` as 0x57564401 and refuse a write to
+``ERROR_COUNT`` with ``apb_pslverr`` = 1, leaving the count unchanged. The
+count is then cleared only by ``presetn``.
 
 Field rules
 -----------
@@ -176,6 +188,10 @@ APB write of ``ENABLE`` = 1 while a pair runs   the new pair waits until the
 APB write of ``ENABLE`` = 0 while a pair runs   the pair finishes; no new pair
 W1C write to ``IRQ_STATUS`` in the cycle an     the event wins: the bit stays
 event sets the same bit                         set
+write to ``ERROR_COUNT`` in the ``pclk`` cycle  the events are not lost: the
+in which header or decode error events arrive   count after that cycle equals
+                                                the error events that arrived
+                                                in it
 ``presetn`` during a pair                       registers reset; the pair
                                                 finishes on its copy; events
                                                 during the reset are lost
