@@ -19,12 +19,42 @@ gds   = "$flow/final.gds"
 # Frozen release 1.1
 # ---------------------------------------------------------------------------
 
-# The change is an all-layer ECO on release 1.1's final database
+# The change is an all-layer ECO on release 1.1's final database. Its new
+# cells take fill sites, and the check does not count the fill cells that
+# they displace as start cells (cells_removed stayed 0 with 51 of them
+# gone), so no cell is named under except.
 [frozen]
 start  = "build/flow/final.odb"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "the fill cells on the sites that the new cells take are removed"
+reason = "an all-layer ECO keeps every start cell in place, the clock tree, the pins and the outline"
+
+# No start cell moves or changes size
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The 27 cells of the gate-level edit: the decode of 0x024 and of ID in a
+# read (6), the clear (1), an AND on each of the 16 counter bits, and one
+# gate each on the D inputs of slverr_q, write_accepted_q and
+# read_data_q[1:0]. No start cell is removed.
+[[goal]]
+figure = "cells_added"
+max    = 27
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+# The 61 nets on the pins of the new cells are routed again, and so are
+# the nets whose li1 to met2 wires cross a new cell, 55 of them in the
+# first builds. The router also patches a few neighbours of those nets.
+[[goal]]
+figure = "nets_rerouted"
+max    = 150
 
 # ---------------------------------------------------------------------------
 # Modes
