@@ -112,7 +112,8 @@ test-connectivity: $(CHECK_DB)
 # CI stops after global placement, which it runs without timing-driven
 # reweighting to stay within its time, in a build folder of its own
 ci-flow:
-	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check test-connectivity
+	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check test-connectivity \
+	    test-eco-start-check
 	@cat build/flow/ci/reports/times.txt
 
 # ==== Model and bench =========================================================

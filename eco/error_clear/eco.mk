@@ -14,7 +14,7 @@ BENCH_FILES  := tb/emporia_wvd_tb_pkg.sv tb/emporia_wvd_tb.sv
 ECO_OPENROAD := FLOW_BUILD=$(ECO_BUILD) $(OPENROAD)
 
 .PHONY: eco-source eco-synth eco-edit eco-route eco-repair eco-finish eco-gds eco-own-checks \
-        signoff-eco signoff-eco-ci
+        eco-views test-eco-start-check signoff-eco signoff-eco-ci
 
 define run_eco_stage
 	@mkdir -p $(ECO_LOGS)
@@ -118,6 +118,11 @@ eco-own-checks: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v
 	echo "own checks of $(ECO_CHANGE): $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
 	exit $$failed
 
+# The start-cell check of the edit, on a stage database and on a copy with
+# one cell moved and one resized
+test-eco-start-check: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) $(ECO_DIR)/start_check_test.tcl
+
 # ==== Sign-off of the change ==================================================
 
 signoff-eco: eco-gds
@@ -134,6 +139,8 @@ signoff-eco-ci: $(ECO_BUILD)/design.json $(SRAM_LEF)
 
 # ==== Views of the change =====================================================
 
+# The abstract of the change must equal release 1.1's, pins and outline
+# among them, so the release's views are built first
 eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 	@rm -rf $(ECO_BUILD)/views
 	@mkdir -p $(ECO_BUILD)/views
@@ -147,3 +154,6 @@ eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
 	$(call run_eco_stage,port_timing_ss,CORNER=ss $(ECO_OPENROAD) scripts/port_timing.tcl)
 	$(call run_eco_stage,port_timing_ff,CORNER=ff $(ECO_OPENROAD) scripts/port_timing.tcl)
 	python3 scripts/check_views.py --build $(ECO_BUILD)
+	@test -f $(VIEWS)/emporia_wvd.lef || { echo "release 1.1's views are missing: make views first"; exit 1; }
+	cmp $(ECO_BUILD)/views/emporia_wvd.lef $(VIEWS)/emporia_wvd.lef
+	@echo "eco-views: the change's LEF equals release 1.1's"
