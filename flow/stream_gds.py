@@ -69,5 +69,10 @@ if empty:
         print(f"cell without layout: {name}")
     sys.exit(f"{len(empty)} cells have no layout")
 
-output.write(gds_file)
+# KLayout stamps the library and every cell header with the time of
+# writing, so two streams of one DEF differed in their date fields. Without
+# timestamps the file depends on the DEF alone.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 print(f"wrote {gds_file}")
