@@ -10,7 +10,7 @@
  
      // Reset values
      apb_check(ID,            ID_VALUE,       "ID");
-@@ -1188,6 +1187,247 @@
+@@ -1188,6 +1187,266 @@
    endtask
  
    // =========================================================================
@@ -36,7 +36,8 @@
 +    pclk_edges++;
 +    if (apb_psel && !apb_penable)
 +      setup_edge = pclk_edges;
-+    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1 && apb_paddr == ERROR_COUNT) begin
++    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1 &&
++        apb_paddr == ERROR_COUNT) begin
 +      clear_edge = pclk_edges;
 +      clear_writes++;
 +    end
@@ -120,8 +121,8 @@
 +    else
 +      cycle = "a cycle with no transfer phase";
 +    apb_read(ERROR_COUNT, count);
-+    $display("case %s: error arrived at pclk edge %0d in %s, last clear at edge %0d, ERROR_COUNT %0d",
-+             case_name, rise_edge, cycle, clear_edge, count);
++    $display("case %s: error arrived at pclk edge %0d in %s, last clear at edge %0d, %s %0d",
++             case_name, rise_edge, cycle, clear_edge, "ERROR_COUNT", count);
 +    if (count !== expected)
 +      fail($sformatf("case %s: ERROR_COUNT reads %0d after an error arrived in %s, expected %0d",
 +                     case_name, count, cycle, expected));
@@ -161,9 +162,9 @@
 +  endtask
 +
 +  // The first error of bad_length is left counted, and one clearing write is
-+  // placed at the edge where the second is expected, offset by some cycles.
-+  // The count before that write is above zero, so a clear that merely adds
-+  // the arrived events or drops them reads wrong.
++  // placed at the edge where the second is expected, offset by a few cycles.
++  // The count is above zero before that write, so a clear that adds the
++  // arrived event to the old count reads wrong, as does one that drops it.
 +  task automatic aimed_clear_round(int offset);
 +    longint      armed;
 +    longint      first_rise;
@@ -212,6 +213,23 @@
 +      apb_read(ERROR_COUNT, count);
 +      if (count == 32'h0)
 +        fail($sformatf("case %s: no error counted before the clearing write", case_name));
++
++      // Reads and writes of other addresses leave the count
++      if (i == 0) begin
++        apb_write(CONTROL, 32'h0);
++        apb_write(FORMAT, case_format());
++        apb_write(GEOMETRY, case_geometry());
++        apb_write(IRQ_STATUS, 32'h0);
++        apb_write(IRQ_ENABLE, irq_mask);
++        apb_write_refused(ID, 32'h0);
++        apb_write_refused(SECTION_COUNT, 32'h0);
++        apb_write_refused(INPUT_PACKETS, 32'h0);
++        apb_write_refused(12'h025, 32'h0);
++        apb_write_refused(12'h026, 32'h0);
++        apb_write_refused(12'h424, 32'h0);
++        apb_check(ERROR_COUNT, count, "ERROR_COUNT after reads and writes of other addresses");
++      end
++
 +      apb_write(ERROR_COUNT, clear_data[i], clear_strobe[i]);
 +      apb_check(ERROR_COUNT, 32'h0, $sformatf("ERROR_COUNT after writing 0x%08h with strobes %4b",
 +                                              clear_data[i], clear_strobe[i]));
@@ -219,7 +237,8 @@
 +      apb_check(ERROR_COUNT, 32'h0, "ERROR_COUNT 2 us after the clearing write");
 +    end
 +
-+    // Clearing write as the first access after presetn
++    // Clearing write as the first access after presetn. presetn clears the
++    // count as well, so later errors show that it counts from 0.
 +    run_case("missing_tl");
 +    @(negedge pclk);
 +    #3.3;
@@ -258,12 +277,13 @@
    // Run
    // =========================================================================
  
-@@ -1280,6 +1520,12 @@
+@@ -1280,6 +1539,13 @@
          test_apb_reset();
        "registers":
          test_registers();
 +      "error_clear":
 +        test_error_clear();
++      // Sign-off takes at most twelve runs, so one run holds both tests
 +      "registers,error_clear": begin
 +        test_registers();
 +        test_error_clear();
