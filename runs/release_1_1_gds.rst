@@ -50,14 +50,16 @@ other stage.
 3. Check
 ========
 
-Run ``stream_14`` used the changed script in the working tree on
-``04ba307`` and ``deciding_14``'s ``final.def``, with the command line of
-the GDS stage in ``flow/backend.mk``, run from the project's root::
+Run ``stream_14`` streamed ``deciding_14``'s ``final.def`` with the
+command line of the GDS stage in ``flow/backend.mk``, run from the
+project's root::
 
-    klayout -zz -r flow/stream_gds.py -rd def_file=.../final.def -rd gds_file=.../first.gds
+    klayout -zz -r flow/stream_gds.py -rd def_file=.../final.def \
+        -rd gds_file=.../first.gds
 
-It streamed the DEF at 22:26:36 UTC and again at 22:28:02 UTC, in 9 s
-each. Table 1 compares the files.
+The script of ``b3e9557`` streamed it at 22:26:36 and 22:28:02 UTC, and the
+a copy of it that differs only in a comment at 23:51:17 and 23:52:37 UTC, in 9 s
+each time. Table 1 compares the files.
 
 Table 1. GDS files of one DEF
 
@@ -69,9 +71,9 @@ first file               second file              bytes apart  outside date word
 ``deciding_14``          ``stream_14``, first     4,830        0
 =======================  =======================  ===========  ==================
 
-``cmp`` found no difference between the two streams, whose MD5 is
-``3cff9cd42164720d87b3b9cd86652f72``. Against ``deciding_14``'s GDS the
-reader gave::
+``cmp`` found no difference between the two streams of each pair, and all
+four files have the MD5 ``3cff9cd42164720d87b3b9cd86652f72``. Against
+``deciding_14``'s GDS the reader gave::
 
     differing records by type {'BGNLIB': 1, 'BGNSTR': 344}
     differing bytes by type {'BGNLIB': 14, 'BGNSTR': 4816} total 4830
@@ -81,7 +83,8 @@ reader gave::
 More bytes differ here than between the two runs because every date word
 goes to zero, high bytes included. Magic 8.3, which sign-off's LVS uses to
 read the GDS, read the new file in 48 s and found the top cell
-``emporia_wvd``.
+``emporia_wvd``. KLayout read it with the same 344 cells and the same
+3,243 by 2,317.44 um box as ``deciding_14``'s file.
 
 4. Not checked
 ==============
