@@ -183,17 +183,20 @@ include eco/error_clear/eco.mk
 
 # The whole sign-off: every stage to GDS, the signoff command in both modes
 # and every corner, and beside it the project's own checks on the final
-# database. The ERROR_COUNT clear change is built on that database at the
-# same time, and signed off with its own checks after it. Each check runs
-# even when another one fails, and the target fails at the end.
+# database and then the build of the ERROR_COUNT clear change on it, which
+# is signed off with its own checks last. The own checks and the change's
+# build run one after the other, since two makes at once would both rewrite
+# the stage keys. Each check runs even when another one fails, and the
+# target fails at the end.
 signoff: gds
 	@failed=0; \
-	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
-	$(MAKE) eco-gds > $(LOGS)/eco_build.log 2>&1 & eco=$$!; \
+	{ $(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1; echo $$? > $(LOGS)/own_checks.rc; \
+	  $(MAKE) eco-gds > $(LOGS)/eco_build.log 2>&1; echo $$? > $(LOGS)/eco_build.rc; } & side=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
-	wait $$own || failed=1; \
+	wait $$side; \
 	cat $(LOGS)/own_checks.log; \
-	wait $$eco || { failed=1; tail -n 40 $(LOGS)/eco_build.log; }; \
+	[ "$$(cat $(LOGS)/own_checks.rc)" = 0 ] || failed=1; \
+	[ "$$(cat $(LOGS)/eco_build.rc)" = 0 ] || { failed=1; tail -n 40 $(LOGS)/eco_build.log; }; \
 	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
