@@ -405,6 +405,72 @@ Table 1. Runs
      - 0
      - SIGNOFF PASS with the release bars, 29 groups; views 28 of 28 and their fault test passed on the same database
 
+   * - ``rebuild_1_0``
+     - ``bfda012``, empty build folder
+     - sign-off ``--only timing``
+     - +0.371
+     - 0
+     - +0.074
+     - -
+     - -
+     - release 1.0 built again to compare its endpoints with release 1.1's: 57,132 timed and 803 excepted, as recorded for 1.0; one antenna diode on a ``rst_core_n`` net makes the difference (``release_1_1_endpoints.rst``)
+   * - ``stream_14``
+     - ``b3e9557``, on ``deciding_14``'s DEF
+     - GDS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - GDS stage without timestamps: two streams of one DEF byte-equal; against ``deciding_14``'s GDS only date words differ (``release_1_1_gds.rst``)
+   * - ``error_clear_1``
+     - working tree of ``04ba307``, on ``deciding_14``'s database
+     - ECO repair
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - ERROR_COUNT clear change; new paths at +3.611 ns setup and +0.232 ns hold, but stopped on 11 pins over the slew margin behind nor4_1 decode cells (1.274 ns at ss)
+   * - ``error_clear_2``
+     - working tree of ``04ba307``, on ``deciding_14``'s database
+     - ECO GDS
+     - +0.295
+     - 0
+     - +0.142
+     - -
+     - 0
+     - larger decode cells; the new AND4 strobe on the buffered ``apb_penable`` cost ``apb_prdata[19]`` 0.124 ns of setup slack
+   * - ``error_clear_3``
+     - working tree of ``13a82e4``, on ``deciding_14``'s database
+     - sign-off of the change, bench groups left out
+     - +0.374
+     - 0
+     - +0.097
+     - -
+     - 0
+     - write strobe taken from the register file; 27 cells added, 0 removed or moved, 129 nets routed again; every group run passed but goals and record; own checks passed; views 28 of 28, LEF equal to release 1.1's
+   * - ``record_error_clear``
+     - ``e59d87c``, on ``error_clear_3``'s database
+     - sign-off ``--record`` of the change
+     - +0.374
+     - 0
+     - +0.097
+     - -
+     - 0
+     - SIGNOFF PASS, 30 groups; wrote the change's rows of ``signoff.csv``
+   * - ``deciding_15``, ``deciding_16``
+     - ``acd19cc``, ``e59d87c``
+     - placement, detailed route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped by hand: the first lacked the GDS stage without timestamps and the final bench patch, and the second the change's rows of ``signoff.csv``
+
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
-``rc_correlation.rst``, ``closure.rst``, ``views.rst``.
+``rc_correlation.rst``, ``closure.rst``, ``views.rst``,
+``release_1_1_endpoints.rst``, ``release_1_1_gds.rst``,
+``error_clear.rst``.
