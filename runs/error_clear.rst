@@ -121,9 +121,40 @@ them and refilled the gaps with 45 new ones, and ``cells_removed`` read 0.
 The change's LEF, written by ``make eco-views``, equals release 1.1's byte
 for byte, and its views passed the view check 28 of 28.
 
-4. Not checked here
+4. Release 1.2
+==============
+
+Run ``deciding_17`` ran ``make signoff`` on commit ``b8d80f4`` in a fresh
+checkout with an empty build folder, in 1 h 51 min. Release 1.1's
+configuration gave SIGNOFF PASS (29 groups), and its final database and DEF
+equal ``deciding_14``'s by MD5. The change's configuration gave SIGNOFF
+PASS (30 groups, the bench's among them)::
+
+    SIGNOFF PASS emporia_wvd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    own checks: passed
+    SIGNOFF PASS error_clear: 30 passed; not applicable: lock, rebuilt, levels, faults
+    own checks of error_clear: passed
+
+The change's final database and GDS equal ``error_clear_3``'s by MD5, so
+the figures of Table 3 are this run's too. Lock is not applicable in a
+checkout outside the project's own folder, where ``signoff lock`` passes.
+
+Both GDS files of the run are written without timestamps, and
+``scripts/gds_compare.py`` compared them with the date words read as zero.
+Of release 1.1's 344 structures, 343 are equal byte for byte, and only the
+top cell differs. The change adds the structures of three masters that
+release 1.1 does not use (and2b_1, nor4b_2, or2b_4). Of the top cell's
+1,583,678 elements in release 1.1, 1,582,334 are equal. The 1,344 that
+release 1.2 lacks (512 references, 826 paths, 6 boundaries) and its 1,901
+new ones (793, 1,106 and 2) are the new cells and fill, and the wires and
+vias of the nets routed again.
+
+5. Not checked here
 ===================
 
-The bench groups are judged in the whole run of release 1.2. No
-comparison of the change's GDS with release 1.1's outside the changed
-cells was made.
+The bench gives each error arrival one event, so a clear that loads 1 in
+place of the arriving count would pass it (a hand-made mutant of the
+patched RTL showed this). Sign-off's ``gatesim`` group ran the bench,
+the ``registers,error_clear`` run among them, on the change's synthesized
+and final netlists, and every run passed. The change's paths were judged
+only at the corners that sign-off and the repair stage time.

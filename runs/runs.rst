@@ -468,6 +468,24 @@ Table 1. Runs
      - -
      - -
      - stopped by hand: the first lacked the GDS stage without timestamps and the final bench patch, and the second the change's rows of ``signoff.csv``
+   * - ``deciding_17``
+     - ``b8d80f4``, empty build folder, fresh checkout
+     - sign-off of release 1.1 and of the change
+     - +0.374
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS on both configurations (29 and 30 groups); own checks passed on both databases; release 1.1's database equal to ``deciding_14``'s and the change's to ``error_clear_3``'s by MD5; release 1.2; 1 h 51 min
+   * - ``release_17``
+     - ``b8d80f4``, on ``deciding_17``'s database
+     - sign-off ``--release`` of the change
+     - +0.374
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 30 groups; views 28 of 28 for release 1.1 and for the change, the change's LEF equal to 1.1's, and the views fault test passed on the change's views
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
