@@ -370,6 +370,57 @@ on its planned edge and layer and matched by a GDS pin shape and label, the
 supply pins against the GDS, and the SRAM cell of the GDS against the kit's
 layout.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one functional change: a write to
+``ERROR_COUNT`` clears it, and ``ID`` reads 0x57564402 in place of
+0x57564401, as the interface specification gives them. The change is an
+ECO on release 1.1's final database. Its 27 new cells stand on former fill
+sites between the APB pins and the register file, no cell of release 1.1
+moved, changed size or was removed, and 129 nets were routed again. The
+clock tree, the power grid, the pins and the outline are those of release
+1.1, so the figures of the sections above hold for both releases. Table 12
+lists what changes for the chip, from the views that ``make views`` and
+``make eco-views`` built from run ``deciding_17``.
+
+Table 12. Release 1.2 against release 1.1
+
+=======================  ======================================================
+view or figure           release 1.2
+=======================  ======================================================
+GDS                      new cells and wires in the register file area; top
+                         cell only, every other cell as in 1.1
+LEF                      equal to release 1.1's byte for byte
+netlist                  27 cells named ``eco_error_clear.*`` added, register
+                         names as in 1.1
+``ID``                   0x57564402
+input setup at ss        ``apb_paddr`` 6.86 to 7.84 ns (3.58 to 4.07 ns in
+                         1.1), ``apb_psel`` 7.20 ns (3.65), ``apb_penable``
+                         7.26 ns (3.71), ``apb_pwdata``, ``apb_pstrb`` and
+                         ``apb_pwrite`` 0.16 to 0.35 ns more than in 1.1
+input setup at ff        ``apb_paddr`` 2.09 to 2.39 ns (0.93 to 1.10),
+                         ``apb_psel`` 2.13 ns (0.89), ``apb_penable`` 2.15 ns
+                         (0.92), the other APB inputs 0.04 to 0.10 ns more
+input hold               every APB input still needs none: the largest
+                         requirement is -0.35 ns at ss and -0.02 ns at ff
+                         (``apb_pwrite``, -0.49 and -0.07 ns in 1.1)
+``apb_prdata`` output    -0.07 to +0.02 ns against 1.1 at ss, -0.02 to +0.01
+                         ns at ff
+SDC views                delays as in 1.1; the ``pclk`` reference pin is
+                         ``u_register_file.section_count[15]_reg/CLK``
+=======================  ======================================================
+
+The address now reaches the error counter through the clear and the
+counter's adder, which sets the new setup times of ``apb_paddr``,
+``apb_psel`` and ``apb_penable``. The specification's port budget lets
+the APB inputs arrive up to 11 ns after the ``pclk`` edge, which leaves
+14 ns, and the block's paths through the new cells meet it with 4.09 ns to
+spare at ss. Ports, pin places, clocks, resets, insertion
+delays, the skew schedule, the supply straps and feed points and the IR
+drop are as in release 1.1. Software that reads ``ID`` can tell the two
+releases apart.
+
 What was run
 ============
 
@@ -383,6 +434,12 @@ final database. ``make views`` ran on that database, and its check passed
 failed the check on each of its seven planted faults.
 ``signoff run --release`` on the same database passed with the release
 bars.
+Run ``deciding_17`` ran ``make signoff`` on commit ``b8d80f4`` (release
+1.2) from an empty build folder in a fresh checkout. It built release 1.1's
+database again, equal by MD5 to that of ``deciding_14``, and the change on
+it, and both configurations gave SIGNOFF PASS with every own check passing
+on both databases. The views of both databases passed their check 28 of 28,
+and the change's LEF equals release 1.1's byte for byte.
 Run ``deciding_13`` on commit ``dbd205e``, whose flow scripts are the same,
 wrote a final database equal by MD5. Not checked by the project are the
 LEF in a chip-level placement and route, the models in a chip-level timing

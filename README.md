@@ -13,24 +13,27 @@ an L-shaped outline.
 
 ## Status
 
-Release 1.1 is declared on commit `5f08d84` from run `deciding_14` (see
-Release 1.1 below). That run was one `make signoff` in a fresh checkout with
-an empty build folder, from synthesis to GDS and through the whole
-sign-off, and the `signoff` command gave SIGNOFF PASS. The project's own
-checks on the same database passed, and every target of the requirements is
-met, the `clk_core` insertion delay at ss among them (3.351 ns against
-3.5 ns). `signoff/pending` is empty. Release 1.0 (commit `bfda012`, run
-`deciding_6`) stays as it was declared, with its one missed target.
+Release 1.2 is declared on commit `b8d80f4` from run `deciding_17` (see
+Release 1.2 below). It is release 1.1 with one functional change, made as
+an ECO on release 1.1's routed database: a write to `ERROR_COUNT` clears
+it, and `ID` reads 0x57564402. That run was one `make signoff` in a fresh
+checkout with an empty build folder. It built release 1.1 from synthesis to
+GDS and signed it off, then built the change on release 1.1's final
+database and signed that off with its own configuration
+(`signoff/error_clear.toml`). Both configurations gave SIGNOFF PASS, the
+project's own checks passed on both databases, and every target of the
+requirements is met. `signoff/pending` is empty. Releases 1.0 (commit
+`bfda012`, run `deciding_6`) and 1.1 (commit `5f08d84`, run `deciding_14`)
+stay as they were declared.
 
-The worst slew pin stands 99 ps inside the 0.75 ns limit at ss
-(`u_lb1.u_sram/addr1[4]`, 0.6511 ns), against 1.7 ps in release 1.0.
-`runs/closure.rst` section 17 records the tree trials and the eco changes
-behind these figures, and `runs/runs.rst` lists every run. Three
-things remain open without a failing check: the cause of the undriven eco
-repeaters of run `deciding_12` (the step was taken back, and each eco round
-now stops on an open or doubly driven input), the one fewer timed and two
-fewer excepted endpoints against release 1.0, and the fact that the last
-eco round's rerouted nets are read again only by sign-off.
+The two loose ends of release 1.1 are traced. Its one fewer timed and two
+fewer excepted endpoints against release 1.0 are one antenna diode on a
+`rst_core_n` net, which the reset exceptions count as an endpoint, and no
+path lost its check (`runs/release_1_1_endpoints.rst`). The GDS files of
+two equal databases differed only in their date words, and the GDS stage
+now writes none (`runs/release_1_1_gds.rst`). The undriven eco repeaters
+of run `deciding_12` and the last eco round's rerouted nets, which only
+sign-off reads again, stay as release 1.1 left them.
 
 The RTL is frozen. Synthesis keeps every RTL register apart and named, so
 the frozen netlist has 51,191 cells (51,183 standard cells and the 8 macros)
@@ -43,34 +46,89 @@ flops). The outline, fixed at 46% starting utilization, is:
 | notch (upper right, cut from the die) | from x = 2,107.95 um and y = 1,274.59 um to the die corner |
 | L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
-Table 1 gives the targets against the measured results of run `deciding_14`
-(commit `5f08d84`, see `runs/runs.rst`). Figures that rest on the
-typical-only SRAM views, power and IR drop among them, are estimates.
+Table 1 gives the targets against the measured results of release 1.2,
+the change's configuration in run `deciding_17` (commit `b8d80f4`, see
+`runs/runs.rst`). Release 1.1's own figures are in the same run and equal
+those of `deciding_14`. Figures that rest on the typical-only SRAM views,
+power and IR drop among them, are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| section cycles (`bench_section_cycles`) | 1,018 or less | 985 | `deciding_14` |
-| setup, func, ss, extracted | 0 or better | +0.419 ns (+0.376 ns in shift) | `deciding_14` |
-| hold, func and shift, ff | 0 or better | +0.097 ns | `deciding_14` |
-| slew limit | none over | none (worst 0.6511 ns at ss) | `deciding_14` |
-| capacitance limits | none over | none | `deciding_14` |
-| clock-pin slew, tt | 150 ps or less | 119.9 ps | `deciding_14` |
-| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.351 / 1.907 / 1.246 ns | `deciding_14` |
-| skew within a scheduled group, ss | 0.6 ns or less | core 0.321 ns, SRAM 0.309 ns | `deciding_14` |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.972 / -0.539 / -0.359 ns | `deciding_14` |
-| hold buffers | under 8% of cell area | 1.3% | `deciding_14` |
-| SRAM paths at scaled views (estimate) | met | setup +2.422 ns into the macros at ss, hold +0.463 ns into them at ff | `deciding_14` |
-| power (estimate) | - | 103.0 mW | `deciding_14` |
-| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.73% VGND | `deciding_14` |
-| DRC (KLayout deck) | no marker | clean | `deciding_14` |
-| LVS (SRAMs as black boxes) | clean | clean | `deciding_14` |
-| RTL against the final netlist (`rtl`) | no difference | none; 115 points rest on random cycles | `deciding_14` |
-| coverage, lines and branches | 90% or more | 98.5% and 98.4% | `deciding_14` |
-| mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 | `deciding_14` |
-| utilization of the L-shaped core | 46% at the floorplan | 47.68% routed | `deciding_14` |
-| scan flush, every chain | no bit lost | 6,900 bits on 8 chains | `deciding_14` |
-| four-state reset simulation | no control output unknown | none unknown | `deciding_14` |
-| hand-off views (`make views`) | every check | 28 of 28 | `deciding_14` |
+| target | limit | measured |
+|---|---|---|
+| section cycles (`bench_section_cycles`) | 1,018 or less | 985 |
+| setup, func, ss, extracted | 0 or better | +0.413 ns (+0.374 ns in shift) |
+| hold, func and shift, ff | 0 or better | +0.097 ns |
+| slew limit | none over | none (worst 0.6511 ns at ss) |
+| capacitance limits | none over | none |
+| clock-pin slew, tt | 150 ps or less | 119.9 ps |
+| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.351 / 1.907 / 1.246 ns |
+| skew within a scheduled group, ss | 0.6 ns or less | core 0.321 ns, SRAM 0.309 ns |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.972 / -0.539 / -0.359 ns |
+| hold buffers | under 8% of cell area | 1.3% |
+| SRAM paths at scaled views (estimate) | met | setup +2.422 ns into the macros at ss, hold +0.463 ns into them at ff |
+| power (estimate) | - | 103.0 mW |
+| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.73% VGND |
+| DRC (KLayout deck) | no marker | clean |
+| LVS (SRAMs as black boxes) | clean | clean |
+| equivalence with the change's synthesis (`equiv`) | proved | proved |
+| patched RTL against the final netlist (`rtl`) | no difference | none; 124 points rest on random cycles |
+| coverage, lines and branches | 90% or more | 98.5% and 98.5% |
+| mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 |
+| start cells moved, resized, removed | none | none |
+| cells added | the change's 27 | 27 |
+| nets routed again | 150 or fewer | 129 |
+| utilization of the L-shaped core | 46% at the floorplan | 47.68% routed |
+| scan flush, every chain | no bit lost | 6,900 bits on 8 chains |
+| four-state reset simulation | no control output unknown | none unknown |
+| hand-off views (`make eco-views`) | every check, LEF as release 1.1's | 28 of 28, LEF equal |
+
+## Release 1.2
+
+Release 1.2 of Emporia-WVD is commit `b8d80f4`. Run `deciding_17` ran
+`make signoff` on that commit in a fresh checkout with an empty build
+folder, and both configurations, `signoff/emporia_wvd.toml` (release 1.1's
+database) and `signoff/error_clear.toml` (the change), gave SIGNOFF PASS,
+with every own check passing on both databases. `make eco-views` built the
+change's views, which passed their 28 checks, and its LEF equals release
+1.1's byte for byte, and `make test-views-check` on them failed the check
+on each planted fault. `signoff run signoff/error_clear.toml --release` on
+the same database (run `release_17`) gave SIGNOFF PASS with the release
+bars.
+
+The change is made by `eco/error_clear`, whose patches make `make` apply to
+a copy of the RTL, the bench and the design file under
+`build/error_clear`. The release's synthesis script synthesizes that copy
+for the equivalence check, and `eco/error_clear/edit.tcl` makes the change
+at gate level on release 1.1's final database, finding every cell and net
+by query. New cells go on fill sites near their loads, the nets on their
+pins and the nets across them are routed again, the new paths are timed on
+the extraction, and the gaps are filled. Each step saves a database and
+stops on a moved start cell or an open or doubly driven input.
+`runs/error_clear.rst` records the builds. Table 2 gives what the change
+did.
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| cells added | - | 27 |
+| cells removed or resized | - | 0 |
+| fill cells replaced | - | 51 removed, 45 added in the gaps |
+| nets routed again | - | 129 |
+| setup slack, ss, func / shift | +0.419 / +0.376 ns | +0.413 / +0.374 ns |
+| hold slack, ff, func / shift | +0.132 / +0.097 ns | +0.132 / +0.097 ns |
+| power (estimate) | 103.029 mW | 103.029 mW |
+| cell area | 635,238 um2 | 635,452 um2 |
+| `ID` | 0x57564401 | 0x57564402 |
+
+The change's bench adds a test `error_clear`, run together with the
+registers test, since sign-off takes at most twelve bench runs. It checks
+clearing writes of any data and strobes, error events that arrive in the
+clearing write's access phase (found through `irq`), and a clearing write
+as the first access after `presetn` rises. Every arrival in it carries one
+event, so a clear that loaded 1 in place of the arriving count would not be
+caught.
+
+`make` and `make signoff` in this commit build release 1.1's database as
+well, since the flow scripts that make it are those of `5f08d84`; only the
+GDS stage now writes no timestamps, which leaves every database as it was.
 
 ## Release 1.1
 
@@ -136,19 +194,19 @@ make ci
 
 `make ci` runs the model's self-tests, checks the committed test cases
 against a fresh regeneration, runs `signoff` on the lock, design, bench,
-coverage and mutation checks, and takes the flow through global placement
-with the floorplan check and `signoff --early` on the placed database. The
-four steps run side by side. Clean-clone rehearsals of `.ci/run` with an
-empty HOME took 554 s on commit `a52b79d`, while a build ran its detailed
-route beside it, 272 s on commit `9f67efd` with the machine otherwise idle,
-310 s on commit `617e257`, and 246 s on commit `dbd205e` beside a
-deciding run. CI also runs the eco rounds' connectivity check on the placed
-database and on a copy with an open input and a second driver planted,
-which it must find (`make test-connectivity`).
+coverage and mutation checks, for release 1.1's bench and for the change's
+patched copy, and takes the flow through global placement with the
+floorplan check and `signoff --early` on the placed database. The five
+steps run side by side. CI also runs the eco rounds' connectivity check and
+the change's start-cell check on the placed database, each on a clean copy
+and on a copy with planted faults, which it must find (`make
+test-connectivity`, `make test-eco-start-check`). A clean-clone rehearsal
+of `.ci/run` with an empty HOME took 417 s on commit `b8d80f4`, beside a
+deciding run; earlier ones took 246 to 554 s.
 
 ## Flow and sign-off
 
-`make signoff` (outside CI, 1 h 26 min on 15 cores in run `deciding_13`)
+`make signoff` (outside CI, 1 h 51 min on 15 cores in run `deciding_17`)
 builds every stage from synthesis to GDS, then runs
 `signoff run signoff/emporia_wvd.toml` in both modes and at every corner,
 and beside it the project's own checks on the final database: the floorplan
@@ -158,7 +216,10 @@ rules and the utilization of the L-shape
 (`scripts/sram_timing.tcl`), a four-state reset simulation and a scan flush
 through every chain of the final netlist (Icarus). Each stage saves its
 database in `build/flow` and reruns only when the content of its inputs
-changes.
+changes. It then builds the ERROR_COUNT clear change on the final database
+(`make eco-gds`, stages in `build/error_clear`) and runs
+`signoff run signoff/error_clear.toml` and the same own checks on the
+change's database, and fails if either configuration fails.
 
 Every wire estimate of the flow takes the layer RC fitted to the extraction
 (`flow/layer_rc.tcl`, measured by `scripts/rc_correlation.tcl`), since the
@@ -195,6 +256,7 @@ The design is one level, so there is no flat timing across a hierarchy.
 | `tests/` | model self-tests, generated test cases, check fault tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the ERROR_COUNT clear change: patches and ECO scripts |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review |
