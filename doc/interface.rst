@@ -100,10 +100,10 @@ decoders keep filling the other side meanwhile.
 Registers
 =========
 
-Registers are 32 bits wide at word addresses. Table 2 gives the map of
-release 1.2. An access to an address not in the table, or a write to a
-read-only register, gives ``apb_pslverr`` = 1 and changes nothing; a read
-then returns 0.
+Registers are 32 bits wide at word addresses. Table 2 gives the register
+map of the RTL, which releases 1.2 and 1.3 share. An access to an address
+not in the table, or a write to a read-only register, gives ``apb_pslverr``
+= 1 and changes nothing; a read then returns 0.
 ``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. Every
 transfer completes with no wait state, except while the register file leaves
 reset: ``apb_pready`` is low during ``presetn`` and for two ``pclk`` cycles

@@ -18,6 +18,7 @@ module emporia_wvd_tb;
   real  core_period_ns = 12.345;
   real  core_high_ns;
   real  core_low_ns;
+  real  pclk_half_ns   = 12.5;
 
   logic clk_core   = 1'b0;
   logic clk_mem    = 1'b0;
@@ -49,13 +50,20 @@ module emporia_wvd_tb;
 
   initial begin
     #7.7;
-    forever #12.5 pclk = ~pclk;
+    forever #(pclk_half_ns) pclk = ~pclk;
   end
 
   task automatic set_core_period(real period_ns);
     core_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     core_low_ns  = period_ns - core_high_ns;
     $display("clk_core period set to %0.3f ns", period_ns);
+  endtask
+
+  // A half period in whole multiples of 5 ns keeps pclk edges off the
+  // clk_mem and clk_core edges.
+  task automatic set_pclk_period(real period_ns);
+    pclk_half_ns = period_ns / 2.0;
+    $display("pclk period set to %0.3f ns", period_ns);
   endtask
 
   longint core_cycles = 0;
@@ -1064,8 +1072,7 @@ module emporia_wvd_tb;
 
   task automatic test_registers();
     logic [11:0] unmapped  [6] = '{12'h02C, 12'h030, 12'h0FC, 12'h400, 12'hFFC, 12'h006};
-    logic [11:0] read_only [6] = '{ID, STATUS, PAIR_COUNT, SECTION_COUNT, ERROR_COUNT,
-                                   INPUT_PACKETS};
+    logic [11:0] read_only [5] = '{ID, STATUS, PAIR_COUNT, SECTION_COUNT, INPUT_PACKETS};
 
     // Reset values
     apb_check(ID,            ID_VALUE,       "ID");
@@ -1188,6 +1195,427 @@ module emporia_wvd_tb;
   endtask
 
   // =========================================================================
+  // ERROR_COUNT clear
+  // =========================================================================
+
+  // Clearing writes and error arrivals by pclk edge. irq is read at the
+  // falling edge, where it holds the value that the rising edge gave it, and
+  // it rises at the edge that ends the cycle in which an error arrived.
+  localparam int ARRIVAL_LIMIT = 8000;
+
+  longint pclk_edges         = 0;
+  longint clear_edge         = -1;
+  longint setup_edge         = -1;
+  int     clear_writes       = 0;
+  longint rise_edge          = -1;
+  bit     rise_in_clear      = 1'b0;
+  bit     rise_in_setup      = 1'b0;
+  int     clears_before_rise = 0;
+  logic   irq_before         = 1'b0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (apb_psel && !apb_penable)
+      setup_edge = pclk_edges;
+    if (apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1 &&
+        apb_paddr == ERROR_COUNT) begin
+      clear_edge = pclk_edges;
+      clear_writes++;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (irq === 1'b1 && irq_before !== 1'b1) begin
+      rise_edge          = pclk_edges;
+      rise_in_clear      = clear_edge == pclk_edges;
+      rise_in_setup      = setup_edge == pclk_edges;
+      clears_before_rise = clear_writes - int'(rise_in_clear);
+    end
+    irq_before = irq;
+  end
+
+  longint arrival_spacing = 0;
+  int     stream_met      = 0;
+  int     stream_cleared  = 0;
+  int     aimed_met       = 0;
+
+  task automatic start_error_pair(string name);
+    load_case(name);
+    configure_case();
+    scoreboard_start(1);
+    source_start(1);
+    enable_pairs(1, (case_sections + 8) * section_budget_us);
+  endtask
+
+  task automatic end_error_pair(logic [31:0] expected);
+    wait_pairs_done(1, (case_sections + 8) * section_budget_us);
+    base_errors = 32'(16'(int'(expected) - case_error_count));
+    check_case_end(1, 32'h0);
+    source_active = 1'b0;
+  endtask
+
+  task automatic wait_error_arrival(longint after_edge);
+    for (int waited = 0; rise_edge <= after_edge; waited++) begin
+      if (waited == ARRIVAL_LIMIT) begin
+        fail($sformatf("case %s: no error arrival raised irq within %0d pclk cycles", case_name,
+                       ARRIVAL_LIMIT));
+        report_state();
+        finish_bench();
+      end
+      @(posedge pclk);
+    end
+    @(negedge pclk);
+  endtask
+
+  task automatic clear_until_arrival(int phase);
+    repeat (phase) @(negedge pclk);
+    for (int writes = 0; irq !== 1'b1; writes++) begin
+      if (writes == ARRIVAL_LIMIT / 3) begin
+        fail($sformatf("case %s: no error arrival raised irq during %0d clearing writes",
+                       case_name, writes));
+        report_state();
+        finish_bench();
+      end
+      apb_write(ERROR_COUNT, random_below(32'hFFFF_FFFF), 4'(random_below(16)));
+    end
+  endtask
+
+  // A clearing write after the arrival leaves 0. One in the arrival cycle
+  // leaves the arrived event, one before it leaves the event alone, and
+  // with none the event adds to the count at the start.
+  task automatic check_arrival(int clears_at_start, logic [31:0] count_at_start,
+                               output logic [31:0] expected);
+    string       cycle;
+    logic [31:0] count;
+
+    if (clear_edge > rise_edge)
+      expected = 32'h0;
+    else if (rise_in_clear || clears_before_rise > clears_at_start)
+      expected = 32'h1;
+    else
+      expected = 32'(16'(count_at_start + 32'h1));
+
+    if (rise_in_clear)
+      cycle = "the access phase of a clearing write";
+    else if (rise_in_setup)
+      cycle = "a setup phase";
+    else
+      cycle = "a cycle with no transfer phase";
+    apb_read(ERROR_COUNT, count);
+    $display("case %s: error arrived at pclk edge %0d in %s, last clear at edge %0d, %s %0d",
+             case_name, rise_edge, cycle, clear_edge, "ERROR_COUNT", count);
+    if (count !== expected)
+      fail($sformatf("case %s: ERROR_COUNT reads %0d after an error arrived in %s, expected %0d",
+                     case_name, count, cycle, expected));
+  endtask
+
+  // Each arrival meets back-to-back clearing writes, which start at a phase
+  // that moves by one cycle from arrival to arrival
+  task automatic stream_clear_round(string name, int round);
+    longint      armed;
+    longint      first_rise;
+    int          clears_at_start;
+    logic [31:0] count;
+
+    armed = pclk_edges;
+    start_error_pair(name);
+    count = base_errors;
+    for (int arrival = 0; arrival < case_error_count; arrival++) begin
+      clears_at_start = clear_writes;
+      clear_until_arrival((round + arrival) % 3);
+      wait_error_arrival(armed);
+      check_arrival(clears_at_start, count, count);
+      if (rise_in_clear && clear_edge == rise_edge)
+        stream_met++;
+      else if (clear_edge > rise_edge)
+        stream_cleared++;
+
+      if (arrival == 0)
+        first_rise = rise_edge;
+      else
+        arrival_spacing = rise_edge - first_rise;
+      if (arrival + 1 < case_error_count) begin
+        apb_write(IRQ_STATUS, HEADER_ERROR | DECODE_ERROR);
+        armed = pclk_edges;
+      end
+    end
+    end_error_pair(count);
+  endtask
+
+  // The first error of bad_length is left counted, and one clearing write is
+  // placed at the edge where the second is expected, offset by a few cycles.
+  // The count is above zero before that write, so a clear that adds the
+  // arrived event to the old count reads wrong, as does one that drops it.
+  task automatic aimed_clear_round(int offset);
+    longint      armed;
+    longint      first_rise;
+    longint      target;
+    int          clears_at_start;
+    logic [31:0] count;
+
+    armed = pclk_edges;
+    start_error_pair("bad_length");
+    wait_error_arrival(armed);
+    first_rise = rise_edge;
+    check_counter(ERROR_COUNT, base_errors, 1, "ERROR_COUNT after the first error");
+    count = 32'(16'(base_errors + 32'h1));
+
+    apb_write(IRQ_STATUS, DECODE_ERROR);
+    armed           = pclk_edges;
+    clears_at_start = clear_writes;
+    target          = first_rise + arrival_spacing + offset;
+    if (target - 2 <= pclk_edges)
+      fail($sformatf("aimed clear: edge %0d has passed", target));
+    wait (pclk_edges >= target - 2);
+    apb_write(ERROR_COUNT, random_below(32'hFFFF_FFFF), 4'(random_below(16)));
+
+    wait_error_arrival(armed);
+    check_arrival(clears_at_start, count, count);
+    if (rise_in_clear && clear_edge == rise_edge)
+      aimed_met++;
+    end_error_pair(count);
+  endtask
+
+  // yuv_single_strip with two damaged headers ahead of the TL section of
+  // channel 1, where that section is expected: a start code with one header
+  // word, which the next start code cuts (a decode error), and the TL header
+  // with marker bit 7 of its header word cleared (a header error). The front
+  // end then resynchronizes on the TL section, so the output is unchanged.
+  // The two errors leave clk_core about 100 ns apart, so pclk runs at 400 ns
+  // in these rounds, where they mostly reach pclk in one cycle.
+  localparam int          DAMAGED_BEATS    = 5;
+  localparam logic [31:0] SECTION_START    = 32'h0101_0000;
+  localparam logic [63:0] CUT_HEADER       = 64'hA5A5_A5A5_0101_0000;
+  localparam real         CROSSING_PCLK_NS = 400.0;
+  localparam int          CROSSING_OFFSETS = 4;
+
+  task automatic load_crossing_case();
+    int          sections;
+    int          start;
+    logic [72:0] damaged [DAMAGED_BEATS];
+
+    load_case("yuv_single_strip");
+    sections = 0;
+    start    = -1;
+    for (int i = 0; i < case_input_beats && start < 0; i++) begin
+      if (input_beats[i][31:0] == SECTION_START) begin
+        if (sections == 2)
+          start = i;
+        sections++;
+      end
+    end
+    if (start < 0 || input_beats[start][39:38] != 2'b10) begin
+      fail("yuv_single_strip: no TL section of channel 1 starts on a beat boundary");
+      finish_bench();
+    end
+
+    damaged[0]         = {1'b0, 8'hFF, CUT_HEADER};
+    damaged[1]         = input_beats[start];
+    damaged[1][63]     = 1'b0;
+    damaged[2]         = input_beats[start + 1];
+    damaged[3]         = input_beats[start + 2];
+    damaged[4]         = {1'b0, 8'hFF, 32'h0, input_beats[start + 3][31:0]};
+
+    for (int i = case_input_beats - 1; i >= start; i--)
+      input_beats[i + DAMAGED_BEATS] = input_beats[i];
+    foreach (damaged[i])
+      input_beats[start + i] = damaged[i];
+
+    case_input_beats   += DAMAGED_BEATS;
+    case_header_errors += 1;
+    case_decode_errors += 1;
+    case_error_count   += 2;
+    $display("case %s: cut header and damaged header inserted at beat %0d", case_name, start);
+  endtask
+
+  // Each clearing write is decided just after the rising edge that opens its
+  // setup phase, so an arrival that it misses lies in that setup phase. The
+  // IRQ_STATUS read that follows irq has its setup phase in the next cycle.
+  task automatic clear_until_irq(int phase, output logic [31:0] status);
+    repeat (phase) @(posedge pclk);
+    for (int writes = 0; ; writes++) begin
+      @(posedge pclk);
+      #1;
+      if (irq === 1'b1)
+        break;
+      if (writes == ARRIVAL_LIMIT / 3) begin
+        fail($sformatf("case %s: no error arrival raised irq during %0d clearing writes",
+                       case_name, writes));
+        report_state();
+        finish_bench();
+      end
+      apb_write(ERROR_COUNT, random_below(32'hFFFF_FFFF), 4'(random_below(16)));
+    end
+    apb_read(IRQ_STATUS, status);
+  endtask
+
+  int crossing_met      = 0;
+  int crossing_before   = 0;
+  int crossing_after    = 0;
+  int crossing_together = 0;
+
+  // A header error and a decode error met by back-to-back clearing writes.
+  // The stream starts at an offset into the pclk period, which moves the two
+  // errors against the pclk edges. irq gives the first arrival, and
+  // IRQ_STATUS, read straight after the last clearing write, shows which
+  // errors had arrived by the end of the cycle after its access phase.
+  // Errors in or after that access phase are counted from zero, and errors
+  // before it are lost.
+  task automatic crossing_clear_round(int phase, real offset_ns);
+    localparam logic [31:0] BOTH = HEADER_ERROR | DECODE_ERROR;
+
+    longint      armed;
+    longint      last_clear;
+    int          clears_at_start;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [31:0] count;
+    string       cycle;
+
+    load_crossing_case();
+    configure_case();
+    scoreboard_start(1);
+    enable_pairs(1, (case_sections + 8) * section_budget_us);
+
+    armed           = pclk_edges;
+    clears_at_start = clear_writes;
+    #(offset_ns);
+    source_start(1);
+    clear_until_irq(phase, status);
+    last_clear = clear_edge;
+    if (rise_edge <= armed)
+      fail($sformatf("case %s: irq was high before the errors were sent", case_name));
+    if ((status & BOTH) == 32'h0)
+      fail($sformatf("case %s: IRQ_STATUS reads 0x%0h after irq rose", case_name, status));
+
+    if (clear_writes == clears_at_start) begin
+      expected = 32'(16'(base_errors + 32'h2));
+      cycle    = "a cycle before any clearing write";
+    end else if (last_clear < rise_edge) begin
+      expected = 32'h2;
+      cycle    = "the cycle after the last clearing write";
+      crossing_after++;
+      if ((status & BOTH) == BOTH && rise_edge == last_clear + 1)
+        crossing_together++;
+    end else if (last_clear == rise_edge) begin
+      expected = 32'h2;
+      cycle    = "the access phase of a clearing write";
+      crossing_met++;
+    end else if ((status & BOTH) == BOTH) begin
+      apb_write(ERROR_COUNT, 32'h0);
+      expected = 32'h0;
+      cycle    = "the setup phase of a clearing write, cleared again";
+      crossing_before++;
+    end else begin
+      expected = 32'h1;
+      cycle    = "the setup phase of the last clearing write";
+      crossing_before++;
+    end
+
+    apb_wait(IRQ_STATUS, BOTH, BOTH, 20, "both error bits");
+    apb_read(ERROR_COUNT, count);
+    $display("case %s: offset %0.0f ns, first error at pclk edge %0d in %s, %s %0d, %s",
+             case_name, offset_ns, rise_edge, cycle, "last clear at edge", last_clear,
+             $sformatf("IRQ_STATUS 0x%0h, ERROR_COUNT %0d", status, count));
+    if (count !== expected)
+      fail($sformatf("case %s: ERROR_COUNT reads %0d after header and decode errors from %s, %s",
+                     case_name, count, cycle, $sformatf("expected %0d", expected)));
+    end_error_pair(expected);
+  endtask
+
+  task automatic test_error_clear();
+    string       counted      [3] = '{"cut_section", "missing_th", "overrun"};
+    logic [31:0] clear_data   [3] = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h0000_0003};
+    logic [3:0]  clear_strobe [3] = '{4'hF, 4'h0, 4'b0001};
+    string       streamed     [5] = '{"bad_length", "missing_tl", "bad_length", "repeated_section",
+                                      "bad_length"};
+    int          offsets      [4] = '{0, -1, 1, 0};
+    logic [31:0] count;
+
+    irq_mask = HEADER_ERROR | DECODE_ERROR;
+    apb_check(ID, ID_VALUE, "ID");
+
+    // Counted errors cleared by any data and strobes
+    foreach (counted[i]) begin
+      run_case(counted[i]);
+      apb_read(ERROR_COUNT, count);
+      if (count == 32'h0)
+        fail($sformatf("case %s: no error counted before the clearing write", case_name));
+
+      // Reads and writes of other addresses leave the count
+      if (i == 0) begin
+        apb_write(CONTROL, 32'h0);
+        apb_write(FORMAT, case_format());
+        apb_write(GEOMETRY, case_geometry());
+        apb_write(IRQ_STATUS, 32'h0);
+        apb_write(IRQ_ENABLE, irq_mask);
+        apb_write_refused(ID, 32'h0);
+        apb_write_refused(SECTION_COUNT, 32'h0);
+        apb_write_refused(INPUT_PACKETS, 32'h0);
+        apb_write_refused(12'h025, 32'h0);
+        apb_write_refused(12'h026, 32'h0);
+        apb_write_refused(12'h424, 32'h0);
+        apb_check(ERROR_COUNT, count, "ERROR_COUNT after reads and writes of other addresses");
+      end
+
+      apb_write(ERROR_COUNT, clear_data[i], clear_strobe[i]);
+      apb_check(ERROR_COUNT, 32'h0, $sformatf("ERROR_COUNT after writing 0x%08h with strobes %4b",
+                                              clear_data[i], clear_strobe[i]));
+      #2000;
+      apb_check(ERROR_COUNT, 32'h0, "ERROR_COUNT 2 us after the clearing write");
+    end
+
+    // Clearing write as the first access after presetn. presetn clears the
+    // count as well, so later errors show that it counts from 0.
+    run_case("missing_tl");
+    @(negedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    @(negedge pclk);
+    apb_release = 1'b1;
+    apb_write(ERROR_COUNT, 32'hFFFF_FFFF);
+    if (apb_waits != 1)
+      fail($sformatf("clearing write in the first cycle after presetn took %0d wait states, %s",
+                     apb_waits, "expected 1"));
+    apb_check(ERROR_COUNT, 32'h0, "ERROR_COUNT after a clearing write in the first cycle");
+    apb_check(ID, ID_VALUE, "ID after presetn");
+
+    // Error arrivals in clearing writes
+    foreach (streamed[i])
+      stream_clear_round(streamed[i], i);
+    $display("back-to-back clears: %0d arrivals in an access phase, %0d cleared after it",
+             stream_met, stream_cleared);
+    if (stream_met == 0)
+      fail("no error arrived in the access phase of a back-to-back clearing write");
+    if (stream_cleared == 0)
+      fail("no error arrived ahead of the access phase of a back-to-back clearing write");
+
+    // Arrivals met by one clearing write over a nonzero count
+    if (arrival_spacing == 0)
+      fail("no spacing measured between the two errors of bad_length");
+    foreach (offsets[i])
+      aimed_clear_round(offsets[i]);
+    $display("aimed clears: %0d arrivals in the access phase", aimed_met);
+    if (aimed_met == 0)
+      fail("no error arrived in the access phase of an aimed clearing write");
+
+    // Header and decode errors that reach pclk together
+    set_pclk_period(CROSSING_PCLK_NS);
+    for (int step = 0; step < CROSSING_OFFSETS; step++)
+      for (int phase = 0; phase < 3; phase++)
+        crossing_clear_round(phase, CROSSING_PCLK_NS * step / CROSSING_OFFSETS);
+    set_pclk_period(25.0);
+    $display("errors crossing together: %0d met in an access phase, %0d before, %0d after, %s %0d",
+             crossing_met, crossing_before, crossing_after, "both in the cycle after",
+             crossing_together);
+    if (crossing_met == 0)
+      fail("no header and decode errors arrived in the access phase of a clearing write");
+    if (crossing_together == 0)
+      fail("no header and decode errors arrived together after a clearing write");
+  endtask
+
+  // =========================================================================
   // Run
   // =========================================================================
 
@@ -1280,6 +1708,13 @@ module emporia_wvd_tb;
         test_apb_reset();
       "registers":
         test_registers();
+      "error_clear":
+        test_error_clear();
+      // Sign-off takes at most twelve runs, so one run holds both tests
+      "registers,error_clear": begin
+        test_registers();
+        test_error_clear();
+      end
       default:
         fail({"unknown test ", test_name});
     endcase

@@ -23,7 +23,7 @@ package emporia_wvd_tb_pkg;
   localparam logic [11:0] ERROR_COUNT   = 12'h024;
   localparam logic [11:0] INPUT_PACKETS = 12'h028;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5756_4401;
+  localparam logic [31:0] ID_VALUE       = 32'h5756_4402;
   localparam logic [31:0] GEOMETRY_RESET = 32'h0438_0008;
 
   localparam logic [31:0] PAIR_DONE    = 32'h1;
