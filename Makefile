@@ -23,7 +23,7 @@ RTL          := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 FLOW_COMMON  := flow/settings.tcl flow/common.tcl flow/layer_rc.tcl
 SDC          := constraints/emporia_wvd.sdc
 
-.PHONY: FORCE all synth floorplan pdn scan place repair detail flow ci-flow \
+.PHONY: FORCE all synth floorplan pdn scan spares place repair detail flow ci-flow \
         check-floorplan test-floorplan-check test-connectivity clean-flow signoff own-checks
 .DELETE_ON_ERROR:
 
@@ -55,7 +55,9 @@ $(FLOW_BUILD)/pdn.key:        FORCE flow/pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/fl
 	$(update_key)
 $(FLOW_BUILD)/scan.key:       FORCE flow/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/pdn.odb
 	$(update_key)
-$(FLOW_BUILD)/place.key:      FORCE flow/place.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/scan.odb
+$(FLOW_BUILD)/spares.key:     FORCE flow/spares.tcl $(FLOW_COMMON) $(FLOW_BUILD)/scan.odb
+	$(update_key)
+$(FLOW_BUILD)/place.key:      FORCE flow/place.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/spares.odb
 	$(update_key)
 $(FLOW_BUILD)/place.key:      private KEY_EXTRA = PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN)
 $(FLOW_BUILD)/repair.key:     FORCE flow/repair.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/place.odb
@@ -87,6 +89,7 @@ synth:     $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
 scan:      $(FLOW_BUILD)/scan.odb
+spares:    $(FLOW_BUILD)/spares.odb
 place:     $(FLOW_BUILD)/place.odb
 repair:    $(FLOW_BUILD)/repair.odb
 detail:    $(FLOW_BUILD)/detail.odb
@@ -102,6 +105,11 @@ check-floorplan: $(CHECK_DB)
 test-floorplan-check: $(FLOW_BUILD)/place.odb
 	bash tests/check_floorplan_faults.sh $(FLOW_BUILD)/place.odb
 
+# The start-cell check of a gate-level change, on a stage database and on a
+# copy with one cell moved and one resized
+test-eco-start-check: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(OPENROAD) eco/start_check_test.tcl
+
 # The eco rounds' connectivity check passes a stage database and must fail
 # on a copy with an open input and a second driver. Before the stitch stage
 # the scan inputs are open and allowed.
@@ -113,7 +121,7 @@ test-connectivity: $(CHECK_DB)
 # reweighting to stay within its time, in a build folder of its own
 ci-flow:
 	$(MAKE) FLOW_BUILD=build/flow/ci PLACE_TIMING_DRIVEN=0 place check-floorplan test-floorplan-check test-connectivity \
-	    test-eco-start-check
+	    test-eco-start-check test-spare-report
 	@cat build/flow/ci/reports/times.txt
 
 # ==== Model and bench =========================================================
@@ -179,25 +187,18 @@ sram-timing:
 FORCE:
 
 include flow/backend.mk
-include eco/error_clear/eco.mk
+include flow/spares.mk
 
 # The whole sign-off: every stage to GDS, the signoff command in both modes
 # and every corner, and beside it the project's own checks on the final
-# database and then the build of the ERROR_COUNT clear change on it, which
-# is signed off with its own checks last. The own checks and the change's
-# build run one after the other, since two makes at once would both rewrite
-# the stage keys. Each check runs even when another one fails, and the
-# target fails at the end.
+# database. Each check runs even when another one fails, and the target
+# fails at the end.
 signoff: gds
 	@failed=0; \
-	{ $(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1; echo $$? > $(LOGS)/own_checks.rc; \
-	  $(MAKE) eco-gds > $(LOGS)/eco_build.log 2>&1; echo $$? > $(LOGS)/eco_build.rc; } & side=$$!; \
+	$(MAKE) own-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 || failed=1; \
-	wait $$side; \
+	wait $$own || failed=1; \
 	cat $(LOGS)/own_checks.log; \
-	[ "$$(cat $(LOGS)/own_checks.rc)" = 0 ] || failed=1; \
-	[ "$$(cat $(LOGS)/eco_build.rc)" = 0 ] || { failed=1; tail -n 40 $(LOGS)/eco_build.log; }; \
-	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
 
 own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
@@ -207,16 +208,17 @@ own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
 	$(MAKE) SRAM_STAGE=final sram-timing || failed=1; \
 	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v four-state || failed=1; \
 	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v scan-flush || failed=1; \
+	$(MAKE) CHECK_DB=$(FLOW_BUILD)/final.odb spare-report || failed=1; \
 	echo "own checks: $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
 	exit $$failed
 
 # ==== Continuous integration ==================================================
 
-# The five steps share no files, so the sign-off checks of the bench and of
-# the change's patched bench run beside the placement of the CI flow
+# The four steps share no files, so the sign-off checks of the bench run
+# beside the placement of the CI flow
 ci:
-	$(MAKE) -j 5 --output-sync=target model-test cases-check signoff-ci signoff-eco-ci early
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=target model-test cases-check signoff-ci early
+	@echo "ci: 4 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

@@ -768,10 +768,80 @@ clock-pin power, and a negative macro figure is not accepted, so the run
 takes each macro at that power. The drop scales with the current, so a run
 that meets 3% this way also meets it at 3 mW.
 
+Spare cells
+-----------
+
+Spare cells let a late change be made in metal alone. They stand in groups
+of one fixed mix, each group with its own ``conb_1`` tie cell, and Table 11
+gives the mix. Late changes mostly fix a polarity, add or gate a term of a
+decode or an enable, select or hold a register's input, or add a state bit,
+so the mix is weighted towards inverters and two-input gates. The AND and OR
+with one inverted input gate a signal with an active-low or clear term
+without an inverter, and the AOI21 and OAI21 build a register's set, clear
+or enable term in one cell. The MUX2 also serves as an AND or OR with one
+input tied, the XOR2 takes parity, compare and toggle logic, and the buffer
+repeats a long new wire. The flops are the design's reset scan flop, so that
+a new register has the same reset and scan pins as its neighbours.
+
+Table 11. Spare group
+
+==========  ==========================  =====  ================================
+kind        cell                        count  inputs tied
+==========  ==========================  =====  ================================
+inv         ``inv_2``                   2      low
+nand2       ``nand2_2``                 2      high
+nor2        ``nor2_2``                  2      low
+nand3       ``nand3_2``                 1      high
+and2b       ``and2b_2``                 1      high
+or2b        ``or2b_2``                  1      low
+aoi21       ``a21oi_2``                 1      high
+oai21       ``o21ai_2``                 1      low
+buf         ``buf_4``                   1      low
+mux2        ``mux2_2``                  1      low
+xor2        ``xor2_2``                  1      low
+flop        ``sdfrtp_2``                2      ``RESET_B`` high, others low
+tie         ``conb_1``                  1      -
+==========  ==========================  =====  ================================
+
+A spare must drive about 100 um of new wire and a few inputs, about 30 fF.
+At ss with a 0.3 ns input slew, the ``_1`` sizes of ``nor2``, ``nand3``,
+``a21oi``, ``o21ai`` and ``xor2`` then reach 0.73 to 1.02 ns, over the
+0.675 ns that the flow holds pins to, while every ``_2`` size stays at
+0.61 ns or below. The buffer is a ``buf_4`` (0.15 ns), so that it can also
+split a heavy net. A group is 17 cells and 181.4 um2 in two rows of about
+34 um.
+
+The groups lie on a grid of 300 um by 300 um over the core. Its rows pass
+through the centres of the strip under the south macro row, the read
+channel and the strip between the north row and the notch keep-out, and
+continue at the same pitch over the north arm. The grid's columns start at
+the centre of the west strip. A grid place that falls on a macro, its 10 um
+halo or the notch keep-out has no rows and is dropped, and no group lies
+within 20 um of the south row's middle gap up to 60 um above that row,
+where the ``clk_core`` feed, the SRAM column roots and the clock gates
+stand. Extra groups stand where functional changes land: six in the
+register file, three each in the section sequencer and in the control of
+the stream front end and of the output packer. Their places are the median
+places of each unit's registers in release 1.1. With 56 grid groups and 15
+extra ones, the 71 groups take about 2% of the standard-cell area.
+
+The groups are placed and fixed before global placement, so that the logic
+is placed around them. Every input is tied to its group's tie cell through
+a routed wire, and the tie cell stands one site away from its neighbours,
+so that a metal change can cut any tie. Spare flops have their clock tied
+low and their reset inactive, are on no clock tree and in no scan chain,
+and no spare output is connected. Every spare cell but the flops, and
+every tie net, is marked dont_touch, so repair, the tree and the eco rounds
+leave them alone. The flops stay unmarked, since the tree builder stops on
+a dont_touch flop, and no repair step touches an unloaded flop with a tied
+clock. Cells are named ``spare_N_KIND_INDEX``, and the tie cell of group
+``N`` is ``spare_N_tie`` with the nets ``spare_N_low`` and
+``spare_N_high``.
+
 Test
 ====
 
-Every flop is a scan flop. Chains do not cross clock domains, are balanced
+Every flop is a scan flop. The spare flops are in no chain. Chains do not cross clock domains, are balanced
 within each domain and never end on the first stage of a synchronizer. Chains
 0 to 5 are in ``clk_core``, chain 6 in ``clk_mem`` and chain 7 in ``pclk``.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` with the test enable on

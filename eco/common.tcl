@@ -1,9 +1,7 @@
 # ------------------------------------------------------------------------------
 # common.tcl
-# Shared procedures of the ERROR_COUNT clear change
+# Query and check procedures for gate-level changes
 # ------------------------------------------------------------------------------
-
-set eco_prefix eco_error_clear
 
 # ==== Start cells =============================================================
 
@@ -24,8 +22,8 @@ proc start_cell_places {path} {
     return $places
 }
 
-# Every cell of release 1.1 keeps its master, place and orientation, except
-# the fill cells that new cells displaced
+# Every start cell keeps its master, place and orientation, except the fill
+# cells that new cells displaced
 proc check_start_cells {block start removed} {
     set gone {}
     foreach name $removed { dict set gone $name 1 }

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
 # start_check_test.tcl
-# Start-cell check of the change on a moved and a resized cell
+# Start-cell check on a moved and a resized cell
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
-source eco/error_clear/common.tcl
+source eco/common.tcl
 
 read_libraries
 read_db $::env(CHECK_DB)

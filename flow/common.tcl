@@ -62,19 +62,31 @@ proc read_constraints {} {
 # Every endpoint must be constrained and every clock must reach its registers.
 # Scan data and enable pins are open until the chains are stitched, so they
 # are counted apart and are the only endpoints allowed to stay unconstrained.
+# Spare flops have their clock tied low, so their clock pins are the only
+# unclocked register pins allowed.
 proc check_constraints {stage} {
     global reports
     tee -quiet -variable setup_log {check_setup -verbose}
     set open_scan 0
+    set spare_clocks 0
+    set unclocked 0
     set problems {}
     foreach line [split $setup_log \n] {
         if {[regexp {^\s+\S+/SC[DE]$} $line]} {
             incr open_scan
+        } elseif {[regexp {^\s+spare_[0-9]+_flop_[0-9]+/CLK$} $line]} {
+            incr spare_clocks
+        } elseif {[regexp {There are ([0-9]+) unclocked register/latch pins\.$} $line -> unclocked]} {
+            continue
         } elseif {[string trim $line] ne "" && ![regexp {unconstrained endpoints\.$} $line]} {
             lappend problems $line
         }
     }
+    if {$unclocked != $spare_clocks} {
+        lappend problems "$unclocked unclocked register pins, of which $spare_clocks are spare flop clocks"
+    }
     puts "check_setup: $open_scan scan data and enable pins await stitching"
+    puts "check_setup: $spare_clocks spare flop clock pins tied low"
     if {[llength $problems]} {
         puts [join $problems \n]
         error "check_setup found [llength $problems] problems after $stage"

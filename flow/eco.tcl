@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/spare_nets.tcl
 
 set source_stage $::env(ECO_FROM)
 set target_stage $::env(ECO_TO)
@@ -738,7 +739,7 @@ for {set attempt 1} {1} {incr attempt} {
 pad_npc_cells
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    repair_antennas_spared sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/${target_stage}_antennas.txt

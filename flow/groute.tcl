@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/spare_nets.tcl
 
 load_stage shift_repair
 set ::clock_tree_built 1
@@ -66,7 +67,7 @@ global_route -end_incremental -congestion_report_file $reports/groute_congestion
 
 # Diodes are legalized with the npc.2 padding in force
 pad_npc_cells
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+repair_antennas_spared sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas -report_file $reports/groute_antennas.txt
 
 check_placement -verbose -report_file_name $reports/groute_placement.rpt

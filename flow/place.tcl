@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-load_stage scan
+load_stage spares
 read_constraints
 set_wire_parasitics
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -104,6 +104,57 @@ set strap_width         1.6
 set met4_pitch          54.4
 set met5_pitch          54.4
 
+# ==== Spare cells =============================================================
+
+# One mix a group, each cell listed with its count, and the tie cell that
+# holds every input. The reasoning is in the floorplan section of the
+# specification.
+set spare_mix {
+    inv    sky130_fd_sc_hd__inv_2     2
+    nand2  sky130_fd_sc_hd__nand2_2   2
+    nor2   sky130_fd_sc_hd__nor2_2    2
+    nand3  sky130_fd_sc_hd__nand3_2   1
+    and2b  sky130_fd_sc_hd__and2b_2   1
+    or2b   sky130_fd_sc_hd__or2b_2    1
+    aoi21  sky130_fd_sc_hd__a21oi_2   1
+    oai21  sky130_fd_sc_hd__o21ai_2   1
+    buf    sky130_fd_sc_hd__buf_4     1
+    mux2   sky130_fd_sc_hd__mux2_2    1
+    xor2   sky130_fd_sc_hd__xor2_2    1
+    flop   sky130_fd_sc_hd__sdfrtp_2  2
+}
+set spare_tie           sky130_fd_sc_hd__conb_1
+# Cells placed in the second row of a group, from mux2 on
+set spare_second_row    {mux2 xor2 flop}
+# Inputs tied high. The flop resets must be inactive, and the AND-type gates
+# take the high tie so that neither net carries most of the group.
+set spare_tie_high {
+    nand2 {A B}
+    nand3 {A B C}
+    and2b {A_N B}
+    aoi21 {A1 A2 B1}
+    flop  {RESET_B}
+}
+# Grid pitch over the core. The rows of groups lie on the centres of the
+# south strip, the read channel and the strip under the notch keep-out, and
+# on the same pitch above it.
+set spare_pitch_x       300.0
+set spare_pitch_y       300.0
+# The clk_core feed climbs the south row's middle gap to the roots and gates
+# at the channel's foot: no group within this margin of the gap, nor below
+# this height above the south row
+set spare_clock_margin  20.0
+set spare_clock_rise    60.0
+# Extra groups where functional changes land, at the median place of each
+# unit's registers in release 1.1's final database (run deciding_17), with
+# offsets in um from there
+set spare_regions {
+    register_file      {140  95}  {{0 0} {-70 0} {70 0} {0 -45} {0 45} {-70 45}}
+    section_sequencer  {583 702}  {{0 0} {-70 0} {70 0}}
+    stream_front_end   {162 1591} {{0 0} {-70 0} {70 0}}
+    output_packer      {218 634}  {{0 0} {-70 0} {70 0}}
+}
+
 # ==== Placement and routing ===================================================
 
 set signal_layers       {met1 met4}

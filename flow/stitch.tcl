@@ -46,8 +46,9 @@ puts "read capture registers: [llength $capture]"
 set chains_of {clk_core {0 1 2 3 4 5} clk_mem {6} pclk {7}}
 foreach clock [dict keys $chains_of] { set flops($clock) {} }
 
+# Spare flops stay out of the chains, with their scan inputs tied
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
     if {[$inst findITerm CLK] eq "NULL"} {
         error "[$inst getName] ([[$inst getMaster] getName]) is a falling-edge scan flop"
     }

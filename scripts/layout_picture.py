@@ -3,11 +3,12 @@
 # PNG picture of cell density or routed track use
 # ------------------------------------------------------------------------------
 
-# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE [WIDTH] [tracks]
+# Run as: openroad -python scripts/layout_picture.py DATABASE PICTURE [WIDTH] [tracks|spares]
 # Standard cells are drawn by density on a raster, macros and blockages as
 # boxes, so the picture needs no viewer or image package. With 'tracks', each
 # global-routing cell of a routed database is coloured by the highest share
-# of its tracks that signal wires take on any of met1 to met4.
+# of its tracks that signal wires take on any of met1 to met4. With 'spares',
+# the density picture marks each spare cell group with a box.
 
 import struct
 import sys
@@ -19,6 +20,7 @@ database_path = sys.argv[1]
 picture_path = sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 track_map = len(sys.argv) > 4 and sys.argv[4] == "tracks"
+spare_map = len(sys.argv) > 4 and sys.argv[4] == "spares"
 
 database = odb.dbDatabase.create()
 odb.read_db(database, database_path)
@@ -36,6 +38,7 @@ MACRO      = (70, 110, 170)
 MACRO_EDGE = (20, 40, 90)
 CELL_LOW   = (170, 215, 170)
 CELL_HIGH  = (20, 100, 40)
+SPARE      = (255, 0, 200)
 
 pixels = [[BACKGROUND] * width for _ in range(height)]
 density = [[0.0] * width for _ in range(height)]
@@ -178,6 +181,49 @@ for instance in block.getInsts():
         outline(instance.getBBox(), MACRO_EDGE)
 
 outline(die, MACRO_EDGE)
+
+# ==== Spare groups ============================================================
+
+# A group is about 40 um by 5 um, two pixels high at the usual width, so each
+# one gets a box of at least 16 pixels, two pixels thick, around its cells
+SPARE_BOX = 16
+
+
+def draw_spare_groups():
+    groups = {}
+    for instance in block.getInsts():
+        parts = instance.getName().split("_")
+        if len(parts) < 3 or parts[0] != "spare" or not parts[1].isdigit():
+            continue
+        box = instance.getBBox()
+        left, right, top, bottom = to_pixels(box)
+        if parts[1] in groups:
+            old = groups[parts[1]]
+            groups[parts[1]] = (min(old[0], left), max(old[1], right), min(old[2], top), max(old[3], bottom))
+        else:
+            groups[parts[1]] = (left, right, top, bottom)
+    if not groups:
+        sys.exit("the database holds no spare cells")
+    for left, right, top, bottom in groups.values():
+        centre_x, centre_y = (left + right) // 2, (top + bottom) // 2
+        half_x = max(SPARE_BOX // 2, (right - left) // 2 + 3)
+        half_y = max(SPARE_BOX // 2, (bottom - top) // 2 + 3)
+        for ring in range(2):
+            box_left = max(0, centre_x - half_x + ring)
+            box_right = min(width - 1, centre_x + half_x - ring)
+            box_top = max(0, centre_y - half_y + ring)
+            box_bottom = min(height - 1, centre_y + half_y - ring)
+            for column in range(box_left, box_right + 1):
+                pixels[box_top][column] = SPARE
+                pixels[box_bottom][column] = SPARE
+            for row in range(box_top, box_bottom + 1):
+                pixels[row][box_left] = SPARE
+                pixels[row][box_right] = SPARE
+    print(f"spare groups marked {len(groups)}")
+
+
+if spare_map:
+    draw_spare_groups()
 
 # ==== PNG =====================================================================
 
