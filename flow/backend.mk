@@ -20,7 +20,7 @@ $(FLOW_BUILD)/shift_repair.key: FORCE flow/shift_repair.tcl $(FLOW_COMMON) $(SDC
 	$(update_key)
 $(FLOW_BUILD)/groute.key:     FORCE flow/groute.tcl flow/clock_guides.tcl flow/spare_nets.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/shift_repair.odb
 	$(update_key)
-$(FLOW_BUILD)/droute.key:     FORCE flow/droute.tcl flow/spare_nets.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb
+$(FLOW_BUILD)/droute.key:     FORCE flow/droute.tcl flow/spare_nets.tcl flow/clock_guides.tcl $(FLOW_COMMON) $(FLOW_BUILD)/groute.odb
 	$(update_key)
 $(FLOW_BUILD)/eco_1.key:      FORCE flow/extract.tcl flow/eco.tcl flow/clock_guides.tcl flow/spare_nets.tcl $(FLOW_COMMON) $(SDC) $(FLOW_BUILD)/droute.odb
 	$(update_key)

@@ -140,6 +140,56 @@ foreach iterm [$trunk_net getITerms] {
     }
 }
 
+# ==== Stray sinks =============================================================
+
+# The builder can hang a register on a branch buffer that mostly drives other
+# tree buffers. In run spare_1 it put a clk_mem port register 740 um away on
+# a second-level buffer beside 13 branch buffers, where it arrived 0.62 ns
+# ahead of the other port registers, over the 0.5 ns port skew limit. Such a
+# register is moved to the nearest leaf buffer of the same tree.
+set stray 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+        || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+            incr buffers
+        }
+    }
+    if {![llength $registers] || [llength $registers] >= $buffers} continue
+    set clock [regsub {^clknet_[0-9_]+_} [$net getName] {}]
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        set nearest ""
+        set best 1e18
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_leaf_*_$clock [$inst getName]]} continue
+            lassign [$inst getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $inst
+            }
+        }
+        if {$nearest eq ""} {
+            error "no leaf buffer of $clock for [[$iterm getInst] getName]"
+        }
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm X] getNet]
+        puts [format "cts: %s moved from %s to %s, %.0f um away" [[$iterm getInst] getName] \
+                  [[$driver getInst] getName] [$nearest getName] [expr {$best / 1000.0}]]
+        incr stray
+    }
+}
+puts "cts: $stray registers moved off branch buffers"
+
 # ==== SRAM branch =============================================================
 
 # A second clock_tree_synthesis in one session stops in characterization

@@ -19,11 +19,17 @@ detailed_route {*}$route_arguments
 # ==== Antennas ================================================================
 
 # Rerouted long nets can break the antenna rule again after the repair at
-# global route, so diodes are added and the changed nets routed again
+# global route, so diodes are added and the changed nets routed again. The
+# repair routes a net with a new diode again globally, on the lower layers:
+# in run spare_1 an SRAM column root's 1.4 mm net took 1,072 um of met1 so,
+# and its macro buffers saw 0.757 ns of slew at ss, over the limit. The
+# trunk guides are therefore lifted again before each detailed route.
+source flow/clock_guides.tcl
 pad_npc_cells
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas_spared sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    lift_clock_guides
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/droute_antennas.txt

@@ -740,6 +740,7 @@ pad_npc_cells
 for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas_spared sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    lift_clock_guides
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file $reports/${target_stage}_antennas.txt
