@@ -17,6 +17,8 @@ floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. Table 1 gives each fault that was shown
 with a failing case, the fix now in the specification, and the test or run
 that would fail if the fault came back. Findings 1 to 8 are serious.
+Findings 19 to 21 came from the first build of the base layout with spare
+cells, and each has a failing case of its own.
 
 Table 1. Plan review
 
@@ -192,3 +194,30 @@ Table 2. Second review
        latched and stretched; FIFO pointers carry no asynchronous reset and
        are cleared four cycles after both sides have stopped.
      - bench runs ``reset_core`` and ``reset_mem``
+   * - 19
+     - Spare cells that are marked dont_touch before the supplies are
+       joined: global connection skips dont_touch cells (ODB-0383), so all
+       1,065 such spares of the first base build had no supply pin on a
+       net, and no metal change could have used them.
+     - serious
+     - The spares stage joins the supplies before it marks the cells.
+     - ``scripts/spare_report.tcl`` supply check, run by ``make
+       own-checks``; sign-off ``grid`` and ``lvs``
+   * - 20
+     - The tree builder hangs a register on a branch buffer that mostly
+       drives other tree buffers: a ``clk_mem`` port register 740 um from
+       its second-level buffer arrived 0.62 ns ahead of the other port
+       registers, over the 0.5 ns port skew limit.
+     - serious
+     - The clock-tree stage moves such a register to the nearest leaf
+       buffer of its tree.
+     - sign-off ``clocks`` (port skew at every corner)
+   * - 21
+     - Antenna repair on routed wires routes a net with a new diode again
+       globally on the lower layers: an SRAM column root's 1.4 mm trunk took
+       1,072 um of met1 and its macro buffers saw 0.757 ns of slew at ss,
+       over the 0.75 ns limit.
+     - serious
+     - The trunk guides are lifted to met3 and met4 again after every
+       antenna repair of the detailed-route and eco stages.
+     - sign-off ``electrical`` (slew at ss)
