@@ -22,8 +22,9 @@ specification.
 Every figure in these notes is from run ``deciding_14``, one ``make signoff``
 on commit ``5f08d84`` (release 1.1) from an empty build folder, and from
 ``make views`` on its final database. Its sign-off passed, and every one of
-the project's own checks passed (section 9). Figures that rest on the
-typical-only SRAM models are marked as estimates.
+the project's own checks passed. Release 1.3 is a new layout, and its
+section gives each figure that differs, from run ``deciding_19``. Figures
+that rest on the typical-only SRAM models are marked as estimates.
 
 Placement
 =========
@@ -382,7 +383,8 @@ moved, changed size or was removed, and 129 nets were routed again. The
 clock tree, the power grid, the pins and the outline are those of release
 1.1, so the figures of the sections above hold for both releases. Table 12
 lists what changes for the chip, from the views that ``make views`` and
-``make eco-views`` built from run ``deciding_17``.
+``make eco-views`` built from run ``deciding_17`` on commit ``b8d80f4``,
+which holds the change's scripts.
 
 Table 12. Release 1.2 against release 1.1
 
@@ -421,6 +423,70 @@ delays, the skew schedule, the supply straps and feed points and the IR
 drop are as in release 1.1. Software that reads ``ID`` can tell the two
 releases apart.
 
+Release 1.3
+===========
+
+Release 1.3 is a new base layout with release 1.2's function. The register
+file that release 1.2 patched in at gate level is now synthesized from the
+RTL, and 71 groups of spare cells are placed and fixed before the logic is
+placed, so that a later change can be made in metal alone. The whole block
+was placed, built and routed again, so the GDS, the netlist, the SPEF and
+the timing models are new. Table 13 lists what changes for the chip, from
+the views that ``make views`` built from run ``deciding_19``.
+
+Table 13. Release 1.3 against release 1.2
+
+=======================  ======================================================
+view or figure           release 1.3
+=======================  ======================================================
+GDS                      a new layout: every cell placed and routed again,
+                         with 71 spare groups; the SRAM cell as in 1.2
+LEF                      equal to release 1.2's byte for byte
+netlist                  the register file synthesized from the RTL in place
+                         of the 27 cells ``eco_error_clear.*``, and 1,207
+                         spare cells ``spare_*``; register names as in 1.2
+``ID``                   0x57564402, as in 1.2
+input setup at ss        ``apb_*`` 4.23 ns at most (7.84 in 1.2),
+                         ``s_axis_*`` 1.70 ns (1.32), ``m_axis_tready``
+                         1.93 ns (1.98)
+input setup at ff        ``apb_*`` 1.31 ns (2.39), ``s_axis_*`` 0.47 ns
+                         (0.30), ``m_axis_tready`` 0.49 ns (0.48)
+input hold               ``apb_*`` -0.11 ns at ss and 0.03 ns at ff (-0.09
+                         and 0.03), ``s_axis_*`` 0.78 and 0.38 ns (0.78 and
+                         0.38), ``m_axis_tready`` 0.16 and 0.14 ns (0.28
+                         and 0.19)
+clock to output at ss    ``apb_prdata`` 3.82 ns (4.18), ``m_axis_*`` 3.21 ns
+                         (3.34), ``s_axis_tready`` 5.67 ns (5.45), ``irq``
+                         1.90 ns (1.92)
+clock tree paths at ss   ``clk_core`` 2.92 ns (2.90), ``clk_mem`` 1.62 ns
+                         (1.59), ``pclk`` 0.77 ns (0.78)
+``clk_core`` schedule    insertion 3.373 / 1.897 / 1.248 ns at ss / tt / ff,
+                         SRAM offset -0.953 / -0.522 / -0.346 ns, core skew
+                         0.495 ns at ss
+power and IR drop        102.98 mW, 0.77% on VPWR and 0.74% on VGND
+                         (estimates)
+=======================  ======================================================
+
+Each spare group holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, one
+each of ``nand3_2``, ``and2b_2``, ``or2b_2``, ``a21oi_2``, ``o21ai_2``,
+``buf_4``, ``mux2_2`` and ``xor2_2``, and two ``sdfrtp_2`` flops, with a
+``conb_1`` tie cell. Cell ``spare_N_KIND_INDEX`` of group ``N`` has every
+input on ``spare_N_low`` or ``spare_N_high``, the tie cell's outputs, by a
+routed wire, and no output connected. The flops have ``CLK``, ``D``,
+``SCD`` and ``SCE`` low and ``RESET_B`` high, and are in no scan chain.
+The spare cells draw leakage only. A chip-level tool that reads the
+netlist sees unloaded cells with tied inputs, which need no constraint,
+and a metal change that uses one cuts its ties and routes the new nets.
+
+Pins and their places, the outline, ``ID`` (0x57564402), the registers and
+their behaviour, the clocks and resets, the skew schedule, the port
+budgets, the supply straps and feed points and the scan chains' ports are
+as in release 1.2. The port timing of the models is new, and Table 13
+gives the worst port of each group against release 1.2, in parentheses.
+The APB inputs need about half the setup time of release 1.2, because the
+clear's decode is now synthesized with the register file. Every group stays
+within its port budget.
+
 What was run
 ============
 
@@ -444,3 +510,9 @@ Run ``deciding_13`` on commit ``dbd205e``, whose flow scripts are the same,
 wrote a final database equal by MD5. Not checked by the project are the
 LEF in a chip-level placement and route, the models in a chip-level timing
 run, and the GDS in a DRC run with the DAC in the notch.
+Run ``deciding_19`` ran ``make signoff`` on commit ``e722da9`` (the release
+1.3 build) from an empty build folder in a fresh checkout. Every check but
+``record`` passed, which compared the figures with those recorded for
+release 1.1, and every own check passed. ``make views`` passed 28 of 28 on
+its database, and ``signoff run --release`` on commit ``91f6dbd``, which
+records the new figures, ran on the same database (run ``release_19``).
