@@ -515,4 +515,6 @@ Run ``deciding_19`` ran ``make signoff`` on commit ``e722da9`` (the release
 ``record`` passed, which compared the figures with those recorded for
 release 1.1, and every own check passed. ``make views`` passed 28 of 28 on
 its database, and ``signoff run --release`` on commit ``91f6dbd``, which
-records the new figures, ran on the same database (run ``release_19``).
+records the new figures, gave SIGNOFF PASS with the release bars on the same
+database (run ``release_19``). Release 1.3 is declared once one ``make
+signoff`` on ``91f6dbd`` itself passes.

@@ -111,9 +111,15 @@ passed, and sign-off failed only ``record``, whose figures were release
 The excepted endpoints count antenna diodes on the reset nets, as in
 release 1.1. Run ``record_19`` ran ``signoff run --record`` on a copy of
 the same build folder and gave SIGNOFF PASS with 28 groups, and its
-``runs/signoff.csv`` is commit ``91f6dbd``. ``make views`` passed 28 of
-28, and the LEF equals release 1.2's byte for byte. Table 1 compares the
-build with release 1.2 and with the first build.
+``runs/signoff.csv`` is commit ``91f6dbd``. Run ``release_19`` ran
+``signoff run --release`` on ``91f6dbd`` with a copy of the same build
+folder::
+
+    SIGNOFF PASS emporia_wvd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``make views`` passed 28 of 28, the LEF equals release 1.2's byte for
+byte, and the views fault test found each of its seven planted faults.
+Table 1 compares the build with release 1.2 and with the first build.
 
 Table 1. Release 1.3 build against release 1.2 and ``spare_1``
 

@@ -486,9 +486,55 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF PASS with the release bars, 30 groups; views 28 of 28 for release 1.1 and for the change, the change's LEF equal to 1.1's, and the views fault test passed on the change's views
+   * - ``spare_1``
+     - working tree between ``39fad2b`` and ``7c26562``
+     - sign-off of the first base with spare cells
+     - +0.474
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 651,257 um2 with 12,881 um2 of spares; stopped at place (spare flop clocks in the flow's check), at stitch (spares without supplies) and at global route (ODB-0373); structure, equiv and rtl passed on the stitched netlist; sign-off failed on 3 slew pins (0.7567 ns, a trunk routed on met1 after antenna repair) and on ``clk_mem`` port skew (0.617 ns)
+   * - ``deciding_18``
+     - ``7c26562``, empty build folder, fresh checkout
+     - global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped by hand once the causes of ``spare_1``'s two clock misses were known
+   * - ``deciding_19``
+     - ``e722da9``, empty build folder, fresh checkout
+     - sign-off of the release 1.3 build
+     - +0.474
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 651,053 um2; every check but ``record`` passed (figures recorded for release 1.1); own checks passed; views 28 of 28 with the LEF equal to release 1.2's; 1 h 51 min
+   * - ``record_19``
+     - ``e722da9``, on ``deciding_19``'s database
+     - sign-off ``--record``
+     - +0.474
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 groups; its ``signoff.csv`` is commit ``91f6dbd``
+   * - ``release_19``
+     - ``91f6dbd``, on ``deciding_19``'s database
+     - sign-off ``--release``
+     - +0.474
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 29 groups, ``record`` passing on the renewed figures
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
 ``rc_correlation.rst``, ``closure.rst``, ``views.rst``,
 ``release_1_1_endpoints.rst``, ``release_1_1_gds.rst``,
-``error_clear.rst``.
+``error_clear.rst``, ``error_clear_crossing.rst``, ``spare_cells.rst``,
+``release_1_3.rst``.

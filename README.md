@@ -9,36 +9,32 @@ and reports status. The block is one level, `emporia_wvd`, in sky130hd at
 81 MHz (`clk_core`), with eight `sky130_sram_2kbyte_1rw1r_32x512_8` macros on
 an L-shaped outline.
 
-![Routed design of run deciding_14, met1 to met5](runs/layout.png)
+![Release 1.3 build, run deciding_19: cell density, macros and the 71 spare groups (magenta boxes)](runs/spare_cells.png)
 
 ## Status
 
-Release 1.2 is declared on commit `b8d80f4` from run `deciding_17` (see
-Release 1.2 below). It is release 1.1 with one functional change, made as
-an ECO on release 1.1's routed database: a write to `ERROR_COUNT` clears
-it, and `ID` reads 0x57564402. That run was one `make signoff` in a fresh
-checkout with an empty build folder. It built release 1.1 from synthesis to
-GDS and signed it off, then built the change on release 1.1's final
-database and signed that off with its own configuration
-(`signoff/error_clear.toml`). Both configurations gave SIGNOFF PASS, the
-project's own checks passed on both databases, and every target of the
-requirements is met. `signoff/pending` is empty. Releases 1.0 (commit
-`bfda012`, run `deciding_6`) and 1.1 (commit `5f08d84`, run `deciding_14`)
-stay as they were declared.
+Release 1.2 (commit `b8d80f4`, run `deciding_17`) is the declared release.
+Release 1.3, a new base layout, is complete on commit `91f6dbd` but not yet
+declared (see Release 1.3 below). In it the `ERROR_COUNT` clear of release
+1.2 is part of the RTL, and 71 groups of spare cells are placed and fixed
+before global placement, so that a later change can be made in metal
+alone. Run `deciding_19` ran `make signoff` on commit `e722da9`, whose RTL,
+bench, constraints and flow are those of `91f6dbd`, in a fresh checkout with
+an empty build folder. It built every stage to GDS, every own check passed,
+and sign-off passed 28 groups and failed only `record`, because
+`runs/signoff.csv` still held release 1.1's figures for this
+configuration. Run `record_19` renewed them on the same database, which
+made `91f6dbd`, and `signoff run --release` on `91f6dbd` with that database
+(run `release_19`) gave SIGNOFF PASS with the release bars, 29 groups. Release 1.3 is declared once
+one `make signoff` on `91f6dbd` from an empty build folder gives SIGNOFF
+PASS; run `deciding_20` was started for it. `signoff/pending` is empty.
+Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
+run `deciding_14`) and 1.2 stay as they were declared, and each is built by
+`make signoff` on its own commit.
 
-The two loose ends of release 1.1 are traced. Its one fewer timed and two
-fewer excepted endpoints against release 1.0 are one antenna diode on a
-`rst_core_n` net, which the reset exceptions count as an endpoint, and no
-path lost its check (`runs/release_1_1_endpoints.rst`). The GDS files of
-two equal databases differed only in their date words, and the GDS stage
-now writes none (`runs/release_1_1_gds.rst`). The undriven eco repeaters
-of run `deciding_12` and the last eco round's rerouted nets, which only
-sign-off reads again, stay as release 1.1 left them.
-
-The RTL is frozen. Synthesis keeps every RTL register apart and named, so
-the frozen netlist has 51,191 cells (51,183 standard cells and the 8 macros)
-and 470,863 um2 of standard cells (530,214 um2 once the flops are scan
-flops). The outline, fixed at 46% starting utilization, is:
+The RTL is frozen, with the register file that release 1.2 patched in.
+Synthesis keeps every RTL register apart and named, so the netlist has
+51,391 cells. The outline, fixed at 46% starting utilization, is:
 
 | figure | value |
 |---|---|
@@ -46,89 +42,107 @@ flops). The outline, fixed at 46% starting utilization, is:
 | notch (upper right, cut from the die) | from x = 2,107.95 um and y = 1,274.59 um to the die corner |
 | L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
-Table 1 gives the targets against the measured results of release 1.2,
-the change's configuration in run `deciding_17` (commit `b8d80f4`, see
-`runs/runs.rst`). Release 1.1's own figures are in the same run and equal
-those of `deciding_14`. Figures that rest on the typical-only SRAM views,
-power and IR drop among them, are estimates.
+Table 1 gives the targets against the measured results of the release 1.3
+build, run `deciding_19` (see `runs/runs.rst`). Figures that rest on the
+typical-only SRAM views, power and IR drop among them, are estimates.
 
 | target | limit | measured |
 |---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 |
-| setup, func, ss, extracted | 0 or better | +0.413 ns (+0.374 ns in shift) |
-| hold, func and shift, ff | 0 or better | +0.097 ns |
-| slew limit | none over | none (worst 0.6511 ns at ss) |
+| setup, func, ss, extracted | 0 or better | +0.474 ns (+0.678 ns in shift) |
+| hold, func and shift, ff | 0 or better | +0.128 ns |
+| slew limit | none over | none (worst 0.7191 ns at ss) |
 | capacitance limits | none over | none |
-| clock-pin slew, tt | 150 ps or less | 119.9 ps |
-| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.351 / 1.907 / 1.246 ns |
-| skew within a scheduled group, ss | 0.6 ns or less | core 0.321 ns, SRAM 0.309 ns |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.972 / -0.539 / -0.359 ns |
-| hold buffers | under 8% of cell area | 1.3% |
-| SRAM paths at scaled views (estimate) | met | setup +2.422 ns into the macros at ss, hold +0.463 ns into them at ff |
+| clock-pin slew, tt | 150 ps or less | 129.1 ps |
+| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.373 / 1.897 / 1.248 ns |
+| skew within a scheduled group, ss | 0.6 ns or less | core 0.495 ns, SRAM 0.281 ns |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.953 / -0.522 / -0.346 ns |
+| hold buffers | under 8% of cell area | 1.2% |
+| SRAM paths at scaled views (estimate) | met | setup +2.504 ns into the macros at ss, hold +0.499 ns into them at ff |
 | power (estimate) | - | 103.0 mW |
-| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.73% VGND |
+| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.74% VGND |
 | DRC (KLayout deck) | no marker | clean |
 | LVS (SRAMs as black boxes) | clean | clean |
-| equivalence with the change's synthesis (`equiv`) | proved | proved |
-| patched RTL against the final netlist (`rtl`) | no difference | none; 124 points rest on random cycles |
-| coverage, lines and branches | 90% or more | 98.5% and 98.5% |
+| equivalence with the synthesis (`equiv`) | proved | proved |
+| RTL against the final netlist (`rtl`) | no difference | none; 125 points rest on random cycles |
+| coverage, lines and branches | 90% or more | 98.8% and 98.6% |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 |
-| start cells moved, resized, removed | none | none |
-| cells added | the change's 27 | 27 |
-| nets routed again | 150 or fewer | 129 |
-| utilization of the L-shaped core | 46% at the floorplan | 47.68% routed |
+| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed |
+| spare cells (`make spare-report`) | every input tied, no output loaded | 12 of 12 checks on every stage database |
 | scan flush, every chain | no bit lost | 6,900 bits on 8 chains |
 | four-state reset simulation | no control output unknown | none unknown |
-| hand-off views (`make eco-views`) | every check, LEF as release 1.1's | 28 of 28, LEF equal |
+| hand-off views (`make views`) | every check, LEF as release 1.2's | 28 of 28, LEF equal |
+
+## Release 1.3
+
+Release 1.3 of Emporia-WVD is to be commit `91f6dbd`. Its build, run
+`deciding_19` on `e722da9`, passed every check of sign-off but `record` and
+every own check. `make views` built the hand-off views from the same build
+folder and passed its 28 checks, and their LEF equals release 1.2's byte
+for byte, so the pins and the outline are unchanged. `runs/release_1_3.rst`
+records the builds and `runs/spare_cells.rst` the spare cells.
+
+The register file is the one that release 1.2 patched in, so `ID` reads
+0x57564402 and a write to `ERROR_COUNT` clears it. The bench takes release
+1.2's test of the clear and now also meets clearing writes with a header
+and a decode error that cross to `pclk` together, which fails a clear that
+loads 1 in place of the arriving count (`runs/error_clear_crossing.rst`).
+The spare cells stand in 71 groups of 17, on a 300 um grid over the
+L-shaped core and in 15 extra groups in the register file, the section
+sequencer and the control of the stream front end and the output packer.
+Each group has its own `conb_1` tie cell, and every input is tied to it
+through a routed wire. The floorplan section of the specification gives
+the mix and its reasons. `make spare-report` checks the spare cells and
+`make spare-query` finds the nearest free spares of each kind to a set of
+cells. Release 1.2's 27 gates, mapped onto 41 spare cells, find every kind
+that they need within 200 um of the register file. Table 2 compares the
+build with release 1.2.
+
+| figure | release 1.2 (`deciding_17`) | release 1.3 (`deciding_19`) |
+|---|---|---|
+| spare inverters (`inv_2`) | - | 142, 533.0 um2 |
+| spare NAND2 / NOR2 (`nand2_2`, `nor2_2`) | - | 142 and 142, 888.4 um2 each |
+| spare NAND3 (`nand3_2`) | - | 71, 710.7 um2 |
+| spare AND2B / OR2B (`and2b_2`, `or2b_2`) | - | 71 and 71, 621.8 um2 each |
+| spare AOI21 / OAI21 (`a21oi_2`, `o21ai_2`) | - | 71 and 71, 621.8 um2 each |
+| spare buffers (`buf_4`) | - | 71, 533.0 um2 |
+| spare MUX2 (`mux2_2`) | - | 71, 799.5 um2 |
+| spare XOR2 (`xor2_2`) | - | 71, 1,154.9 um2 |
+| spare flops (`sdfrtp_2`) | - | 142, 4,619.4 um2 |
+| spare tie cells (`conb_1`) | - | 71, 266.5 um2 |
+| spare cells in all | - | 1,207 cells, 12,881.1 um2 (2.0% of cell area) |
+| cell area | 635,452 um2 | 651,053 um2 |
+| utilization of the L-shaped core, routed | 47.68% | 47.93% |
+| setup slack, ss, func / shift | +0.413 / +0.374 ns | +0.474 / +0.678 ns |
+| hold slack, ff, func / shift | +0.132 / +0.097 ns | +0.128 / +0.128 ns |
+| `clk_core` insertion delay, ss / tt / ff | 3.351 / 1.907 / 1.246 ns | 3.373 / 1.897 / 1.248 ns |
+| group skew, ss, core / SRAM | 0.321 / 0.309 ns | 0.495 / 0.281 ns |
+| power (estimate) | 103.03 mW | 102.98 mW |
+| IR drop, VPWR / VGND (estimate) | 0.77% / 0.73% | 0.77% / 0.74% |
+| wire length, met1 / met2 / met3 / met4 | 873 / 894 / 808 / 123 mm | 870 / 898 / 831 / 128 mm |
+| wire length in all | 2,698 mm | 2,727 mm |
+
+Release 1.2's cell area includes its 27 change cells, and its utilization
+is release 1.1's. The spare cells take 2.0% of the cell area, and the logic
+around them came out 2,720 um2 (0.4%) larger than release 1.2's. The core
+group's skew at ss rose to 0.495 ns, within the 0.6 ns target.
 
 ## Release 1.2
 
 Release 1.2 of Emporia-WVD is commit `b8d80f4`. Run `deciding_17` ran
 `make signoff` on that commit in a fresh checkout with an empty build
-folder, and both configurations, `signoff/emporia_wvd.toml` (release 1.1's
-database) and `signoff/error_clear.toml` (the change), gave SIGNOFF PASS,
-with every own check passing on both databases. `make eco-views` built the
-change's views, which passed their 28 checks, and its LEF equals release
-1.1's byte for byte, and `make test-views-check` on them failed the check
-on each planted fault. `signoff run signoff/error_clear.toml --release` on
-the same database (run `release_17`) gave SIGNOFF PASS with the release
-bars.
-
-The change is made by `eco/error_clear`, whose patches make `make` apply to
-a copy of the RTL, the bench and the design file under
-`build/error_clear`. The release's synthesis script synthesizes that copy
-for the equivalence check, and `eco/error_clear/edit.tcl` makes the change
-at gate level on release 1.1's final database, finding every cell and net
-by query. New cells go on fill sites near their loads, the nets on their
-pins and the nets across them are routed again, the new paths are timed on
-the extraction, and the gaps are filled. Each step saves a database and
-stops on a moved start cell or an open or doubly driven input.
-`runs/error_clear.rst` records the builds. Table 2 gives what the change
-did.
-
-| figure | release 1.1 | release 1.2 |
-|---|---|---|
-| cells added | - | 27 |
-| cells removed or resized | - | 0 |
-| fill cells replaced | - | 51 removed, 45 added in the gaps |
-| nets routed again | - | 129 |
-| setup slack, ss, func / shift | +0.419 / +0.376 ns | +0.413 / +0.374 ns |
-| hold slack, ff, func / shift | +0.132 / +0.097 ns | +0.132 / +0.097 ns |
-| power (estimate) | 103.029 mW | 103.029 mW |
-| cell area | 635,238 um2 | 635,452 um2 |
-| `ID` | 0x57564401 | 0x57564402 |
-
-The change's bench adds a test `error_clear`, run together with the
-registers test, since sign-off takes at most twelve bench runs. It checks
-clearing writes of any data and strobes, error events that arrive in the
-clearing write's access phase (found through `irq`), and a clearing write
-as the first access after `presetn` rises. Every arrival in it carries one
-event, so a clear that loaded 1 in place of the arriving count would not be
-caught.
-
-`make` and `make signoff` in this commit build release 1.1's database as
-well, since the flow scripts that make it are those of `5f08d84`; only the
-GDS stage now writes no timestamps, which leaves every database as it was.
+folder. It built release 1.1's database, and on it the `ERROR_COUNT` clear
+as an ECO on all layers, whose patches and scripts are in
+`eco/error_clear` at that commit. Both configurations,
+`signoff/emporia_wvd.toml` (release 1.1's database) and
+`signoff/error_clear.toml` (the change), gave SIGNOFF PASS, with every own
+check passing on both databases. The change's views passed their 28
+checks, its LEF equals release 1.1's byte for byte, and
+`signoff run signoff/error_clear.toml --release` (run `release_17`) gave
+SIGNOFF PASS with the release bars. The change added 27 cells on former
+fill sites, moved, resized or removed none, and routed 129 nets again
+(`runs/error_clear.rst`). A checkout of `b8d80f4` builds it with
+`make signoff`.
 
 ## Release 1.1
 
@@ -194,32 +208,37 @@ make ci
 
 `make ci` runs the model's self-tests, checks the committed test cases
 against a fresh regeneration, runs `signoff` on the lock, design, bench,
-coverage and mutation checks, for release 1.1's bench and for the change's
-patched copy, and takes the flow through global placement with the
-floorplan check and `signoff --early` on the placed database. The five
-steps run side by side. CI also runs the eco rounds' connectivity check and
-the change's start-cell check on the placed database, each on a clean copy
-and on a copy with planted faults, which it must find (`make
-test-connectivity`, `make test-eco-start-check`). A clean-clone rehearsal
-of `.ci/run` with an empty HOME took 417 s on commit `b8d80f4`, beside a
+coverage and mutation checks, and takes the flow through global placement
+with the floorplan check and `signoff --early` on the placed database. The
+four steps run side by side. CI also runs the eco rounds' connectivity
+check, the start-cell check of a gate-level change and the spare report on
+the placed database, each on a clean copy and on copies with planted
+faults, which it must find (`make test-connectivity`, `make
+test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
+of `.ci/run` with an empty HOME took 585 s on commit `e722da9`, beside a
 deciding run; earlier ones took 246 to 554 s.
 
 ## Flow and sign-off
 
-`make signoff` (outside CI, 1 h 51 min on 15 cores in run `deciding_17`)
+`make signoff` (outside CI, 1 h 51 min on 15 cores in run `deciding_19`)
 builds every stage from synthesis to GDS, then runs
 `signoff run signoff/emporia_wvd.toml` in both modes and at every corner,
 and beside it the project's own checks on the final database: the floorplan
-rules and the utilization of the L-shape
-(`scripts/check_floorplan.py`), the clock targets at ss, tt and ff
-(`scripts/clock_targets.tcl`), the SRAM paths with scaled views
-(`scripts/sram_timing.tcl`), a four-state reset simulation and a scan flush
-through every chain of the final netlist (Icarus). Each stage saves its
-database in `build/flow` and reruns only when the content of its inputs
-changes. It then builds the ERROR_COUNT clear change on the final database
-(`make eco-gds`, stages in `build/error_clear`) and runs
-`signoff run signoff/error_clear.toml` and the same own checks on the
-change's database, and fails if either configuration fails.
+rules and the utilization of the L-shape (`scripts/check_floorplan.py`),
+the clock targets at ss, tt and ff (`scripts/clock_targets.tcl`), the SRAM
+paths with scaled views (`scripts/sram_timing.tcl`), a four-state reset
+simulation and a scan flush through every chain of the final netlist
+(Icarus), and the spare report (`scripts/spare_report.tcl`). Each stage
+saves its database in `build/flow` and reruns only when the content of its
+inputs changes.
+
+The spares stage (`flow/spares.tcl`) places the spare groups after the scan
+flops are swapped in and before global placement, FIRM, and marks every
+spare cell but the flops and every tie net dont_touch, so that repair, the
+tree and the eco rounds pass over them. The stitch stage leaves the spare
+flops out of the chains. Antenna repair may give a tie net a diode, so the
+tie nets are released around it, and every spare is checked in its place
+and fixed again after it (`flow/spare_nets.tcl`).
 
 Every wire estimate of the flow takes the layer RC fitted to the extraction
 (`flow/layer_rc.tcl`, measured by `scripts/rc_correlation.tcl`), since the
@@ -256,7 +275,7 @@ The design is one level, so there is no flat timing across a hierarchy.
 | `tests/` | model self-tests, generated test cases, check fault tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | the ERROR_COUNT clear change: patches and ECO scripts |
+| `eco/` | query and check procedures for gate-level changes |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review |
