@@ -25,9 +25,10 @@ and sign-off passed 28 groups and failed only `record`, because
 `runs/signoff.csv` still held release 1.1's figures for this
 configuration. Run `record_19` renewed them on the same database, which
 made `91f6dbd`, and `signoff run --release` on `91f6dbd` with that database
-(run `release_19`) gave SIGNOFF PASS with the release bars, 29 groups. Release 1.3 is declared once
-one `make signoff` on `91f6dbd` from an empty build folder gives SIGNOFF
-PASS; run `deciding_20` was started for it. `signoff/pending` is empty.
+(run `release_19`) gave SIGNOFF PASS with the release bars, 29 groups.
+Release 1.3 is declared once one `make signoff` on `91f6dbd` from an empty
+build folder gives SIGNOFF PASS, and run `deciding_20` was started for it.
+`signoff/pending` is empty.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
 run `deciding_14`) and 1.2 stay as they were declared, and each is built by
 `make signoff` on its own commit.
@@ -215,8 +216,8 @@ check, the start-cell check of a gate-level change and the spare report on
 the placed database, each on a clean copy and on copies with planted
 faults, which it must find (`make test-connectivity`, `make
 test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
-of `.ci/run` with an empty HOME took 585 s on commit `e722da9`, beside a
-deciding run; earlier ones took 246 to 554 s.
+of `.ci/run` with an empty HOME took 449 s on commit `7627e55`, beside a
+deciding run, and 585 s on `e722da9`; earlier ones took 246 to 554 s.
 
 ## Flow and sign-off
 
