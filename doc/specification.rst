@@ -834,8 +834,9 @@ and no spare output is connected. Every spare cell but the flops, and
 every tie net, is marked dont_touch, so repair, the tree and the eco rounds
 leave them alone. The flops stay unmarked, since the tree builder stops on
 a dont_touch flop, and no repair step touches an unloaded flop with a tied
-clock. Cells are named ``spare_N_KIND_INDEX``, and the tie cell of group
-``N`` is ``spare_N_tie`` with the nets ``spare_N_low`` and
+clock. Antenna repair may give a tie net a diode, which a metal change
+leaves on the tie. Cells are named ``spare_N_KIND_INDEX``, and the tie cell
+of group ``N`` is ``spare_N_tie`` with the nets ``spare_N_low`` and
 ``spare_N_high``.
 
 Test
