@@ -150,5 +150,7 @@ That rise was not traced further.
 
 The first build's sign-off was not repeated after the fixes, since
 ``deciding_19`` built them from an empty folder. One ``make signoff`` on
-``91f6dbd`` itself (run ``deciding_20``) was started after ``record_19``,
-and its verdict is not part of this record.
+``91f6dbd`` itself (run ``deciding_20``) was started after ``record_19``.
+Its global-route and detailed-route databases are equal by MD5 to those of
+``deciding_19`` (``droute.odb`` ``9ba8b862``), and its later stages and
+verdict are not part of this record.

@@ -531,6 +531,15 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF PASS with the release bars, 29 groups, ``record`` passing on the renewed figures
+   * - ``deciding_20``
+     - ``91f6dbd``, empty build folder, fresh checkout
+     - detailed route, running
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``groute.odb`` and ``droute.odb`` equal by MD5 to ``deciding_19``'s; later stages and the verdict not yet known
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

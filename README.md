@@ -27,7 +27,8 @@ configuration. Run `record_19` renewed them on the same database, which
 made `91f6dbd`, and `signoff run --release` on `91f6dbd` with that database
 (run `release_19`) gave SIGNOFF PASS with the release bars, 29 groups.
 Release 1.3 is declared once one `make signoff` on `91f6dbd` from an empty
-build folder gives SIGNOFF PASS, and run `deciding_20` was started for it.
+build folder gives SIGNOFF PASS. Run `deciding_20` was started for it, and
+its routed database is equal by MD5 to `deciding_19`'s.
 `signoff/pending` is empty.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
 run `deciding_14`) and 1.2 stay as they were declared, and each is built by
