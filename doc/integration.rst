@@ -426,13 +426,16 @@ releases apart.
 Release 1.3
 ===========
 
-Release 1.3 is a new base layout with release 1.2's function. The register
-file that release 1.2 patched in at gate level is now synthesized from the
-RTL, and 71 groups of spare cells are placed and fixed before the logic is
-placed, so that a later change can be made in metal alone. The whole block
-was placed, built and routed again, so the GDS, the netlist, the SPEF and
-the timing models are new. Table 13 lists what changes for the chip, from
-the views that ``make views`` built from run ``deciding_19``.
+Release 1.3 is commit ``041aa9f``, built and signed off by run
+``deciding_21``. It is a new base layout with release 1.2's function. The
+register file that release 1.2 patched in at gate level is now synthesized
+from the RTL, and 71 groups of spare cells are placed and fixed before the
+logic is placed, so that a later change can be made in metal alone. The
+whole block was placed, built and routed again, so the GDS, the netlist, the
+SPEF and the timing models are new. Table 13 lists what changes for the
+chip, from the views that ``make views`` built from run ``deciding_19``;
+those of ``deciding_21`` are byte-equal to them but for the SPEF dates and
+the SDC headers that name the run.
 
 Table 13. Release 1.3 against release 1.2
 
@@ -516,5 +519,9 @@ Run ``deciding_19`` ran ``make signoff`` on commit ``e722da9`` (the release
 release 1.1, and every own check passed. ``make views`` passed 28 of 28 on
 its database, and ``signoff run --release`` on commit ``91f6dbd``, which
 records the new figures, gave SIGNOFF PASS with the release bars on the same
-database (run ``release_19``). Release 1.3 is declared once one ``make
-signoff`` on ``91f6dbd`` itself passes.
+database (run ``release_19``). Run ``deciding_21`` ran ``make signoff``
+on commit ``041aa9f`` (release 1.3) from an empty build folder in a fresh
+checkout: SIGNOFF PASS with every own check passing, and a final database
+equal by MD5 to that of ``deciding_19``. ``make views`` passed 28 of 28 on
+it, and ``signoff run --release`` on ``041aa9f`` passed with the release
+bars (run ``release_21``).

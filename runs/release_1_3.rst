@@ -145,12 +145,44 @@ that the tree stage moved, 264 um from its new leaf buffer. The core
 group's skew at ss rose by 0.17 ns to 0.495 ns, within the 0.6 ns target.
 That rise was not traced further.
 
-5. Not run
+5. Release 1.3 decided
+======================
+
+Run ``deciding_20``, a ``make signoff`` on ``91f6dbd`` in a fresh checkout,
+ended in the eco stage's first round when its session ended. It left no
+verdict. Its global-route and detailed-route databases were equal by MD5 to
+those of ``deciding_19`` (``droute.odb`` ``9ba8b862``).
+
+Run ``deciding_21`` ran ``make signoff`` on commit ``041aa9f`` in a fresh
+checkout with an empty build folder, from 09:00 to 10:31 (1 h 30 min) on
+15 cores, and exited with 0::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS emporia_wvd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    own checks: passed
+
+``041aa9f`` differs from ``e722da9`` in ``runs/signoff.csv``, the documents
+and the removal of an unused wire-length script. Its ``groute.odb``,
+``droute.odb`` and ``final.odb`` are equal by MD5 to those of
+``deciding_19`` (``final.odb`` ``d76a72fa``). The sign-off figures in its
+``report.json`` equal ``deciding_19``'s in every entry but the RTL
+simulation's run time (7.9 s against 8.3 s), and its own-check log differs
+only in the run's folder name. The figures of Table 1 are therefore those
+of release 1.3.
+
+``make views`` on ``deciding_21``'s build folder passed 28 of 28, and
+``make test-views-check`` passed 8 of 8: the clean copy and its seven
+planted faults. Every view is byte-equal to ``deciding_19``'s but the two
+SPEF files, which carry their date, and the two SDC files, whose header
+names the run. The LEF equals release 1.2's byte for byte.
+
+Run ``release_21`` ran ``signoff run --release`` on ``041aa9f`` with a copy
+of ``deciding_21``'s build folder::
+
+    SIGNOFF PASS emporia_wvd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+6. Not run
 ==========
 
 The first build's sign-off was not repeated after the fixes, since
-``deciding_19`` built them from an empty folder. One ``make signoff`` on
-``91f6dbd`` itself (run ``deciding_20``) was started after ``record_19``.
-Its global-route and detailed-route databases are equal by MD5 to those of
-``deciding_19`` (``droute.odb`` ``9ba8b862``), and its later stages and
-verdict are not part of this record.
+``deciding_19`` built them from an empty folder.

@@ -533,13 +533,31 @@ Table 1. Runs
      - SIGNOFF PASS with the release bars, 29 groups, ``record`` passing on the renewed figures
    * - ``deciding_20``
      - ``91f6dbd``, empty build folder, fresh checkout
-     - detailed route, running
+     - ended in the first eco round when its session ended
      - -
      - -
      - -
      - -
      - -
-     - ``groute.odb`` and ``droute.odb`` equal by MD5 to ``deciding_19``'s; later stages and the verdict not yet known
+     - no verdict; ``groute.odb`` and ``droute.odb`` equal by MD5 to ``deciding_19``'s
+   * - ``deciding_21``
+     - ``041aa9f``, empty build folder, fresh checkout
+     - sign-off of release 1.3
+     - +0.474
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 groups; own checks passed; ``final.odb`` equal by MD5 to ``deciding_19``'s; views 28 of 28, fault test 8 of 8; 1 h 30 min
+   * - ``release_21``
+     - ``041aa9f``, on ``deciding_21``'s database
+     - sign-off ``--release``
+     - +0.474
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars, 29 groups
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

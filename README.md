@@ -13,26 +13,23 @@ an L-shaped outline.
 
 ## Status
 
-Release 1.2 (commit `b8d80f4`, run `deciding_17`) is the declared release.
-Release 1.3, a new base layout, is complete on commit `91f6dbd` but not yet
-declared (see Release 1.3 below). In it the `ERROR_COUNT` clear of release
-1.2 is part of the RTL, and 71 groups of spare cells are placed and fixed
-before global placement, so that a later change can be made in metal
-alone. Run `deciding_19` ran `make signoff` on commit `e722da9`, whose RTL,
-bench, constraints and flow are those of `91f6dbd`, in a fresh checkout with
-an empty build folder. It built every stage to GDS, every own check passed,
-and sign-off passed 28 groups and failed only `record`, because
-`runs/signoff.csv` still held release 1.1's figures for this
-configuration. Run `record_19` renewed them on the same database, which
-made `91f6dbd`, and `signoff run --release` on `91f6dbd` with that database
-(run `release_19`) gave SIGNOFF PASS with the release bars, 29 groups.
-Release 1.3 is declared once one `make signoff` on `91f6dbd` from an empty
-build folder gives SIGNOFF PASS. Run `deciding_20` was started for it, and
-its routed database is equal by MD5 to `deciding_19`'s.
+Release 1.3 (commit `041aa9f`, run `deciding_21`) is the declared release: a
+new base layout in which the `ERROR_COUNT` clear of release 1.2 is part of
+the RTL, and 71 groups of spare cells are placed and fixed before global
+placement, so that a later change can be made in metal alone. Run
+`deciding_21` ran `make signoff` on `041aa9f` in a fresh checkout with an
+empty build folder. It built every stage to GDS in 1 h 30 min, sign-off gave
+SIGNOFF PASS with 29 groups, `record` among them, and every own check
+passed. Its final database is equal by MD5 to that of run `deciding_19`
+(commit `e722da9`, whose RTL, bench, constraints and flow are the same), so
+the figures below, measured on `deciding_19`, are those of the release.
+`make views` on `deciding_21`'s build folder passed its 28 checks, and
+`signoff run --release` on `041aa9f` with a copy of it (run `release_21`)
+gave SIGNOFF PASS with the release bars.
 `signoff/pending` is empty.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
-run `deciding_14`) and 1.2 stay as they were declared, and each is built by
-`make signoff` on its own commit.
+run `deciding_14`) and 1.2 (commit `b8d80f4`, run `deciding_17`) stay as
+they were declared, and each is built by `make signoff` on its own commit.
 
 The RTL is frozen, with the register file that release 1.2 patched in.
 Synthesis keeps every RTL register apart and named, so the netlist has
@@ -45,8 +42,11 @@ Synthesis keeps every RTL register apart and named, so the netlist has
 | L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
 Table 1 gives the targets against the measured results of the release 1.3
-build, run `deciding_19` (see `runs/runs.rst`). Figures that rest on the
-typical-only SRAM views, power and IR drop among them, are estimates.
+build, run `deciding_19` (see `runs/runs.rst`); run `deciding_21` on the
+released commit rebuilt the same final database and gave the same sign-off
+and own-check figures, but for the RTL simulation's run time. Figures that
+rest on the typical-only SRAM views, power and IR drop among them, are
+estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -77,11 +77,20 @@ typical-only SRAM views, power and IR drop among them, are estimates.
 
 ## Release 1.3
 
-Release 1.3 of Emporia-WVD is to be commit `91f6dbd`. Its build, run
-`deciding_19` on `e722da9`, passed every check of sign-off but `record` and
-every own check. `make views` built the hand-off views from the same build
-folder and passed its 28 checks, and their LEF equals release 1.2's byte
-for byte, so the pins and the outline are unchanged. `runs/release_1_3.rst`
+Release 1.3 of Emporia-WVD is commit `041aa9f`. Run `deciding_21` ran `make
+signoff` on that commit in a fresh checkout with an empty build folder, and
+the verdict was SIGNOFF PASS, with every own check passing. Its final
+database is equal by MD5 to that of the first build from an empty folder,
+run `deciding_19` on `e722da9`, which differs from `041aa9f` only in
+`runs/signoff.csv`, the documents and one unused script that was removed.
+`make views` built the hand-off views from `deciding_21`'s build folder and
+passed its 28 checks, and `make test-views-check` found each of its seven
+planted faults and passed the clean copy. Every view but the dated SPEF and
+the SDC headers that name the run is byte-equal to `deciding_19`'s, and the
+LEF equals release 1.2's byte for byte, so the pins and the outline are
+unchanged. `signoff run --release` on `041aa9f` with a copy of the same
+build folder (run `release_21`) gave SIGNOFF PASS with the release bars, 29
+groups. `runs/release_1_3.rst`
 records the builds and `runs/spare_cells.rst` the spare cells.
 
 The register file is the one that release 1.2 patched in, so `ID` reads
@@ -222,7 +231,7 @@ deciding run, and 585 s on `e722da9`; earlier ones took 246 to 554 s.
 
 ## Flow and sign-off
 
-`make signoff` (outside CI, 1 h 51 min on 15 cores in run `deciding_19`)
+`make signoff` (outside CI, 1 h 30 min on 15 cores in run `deciding_21`)
 builds every stage from synthesis to GDS, then runs
 `signoff run signoff/emporia_wvd.toml` in both modes and at every corner,
 and beside it the project's own checks on the final database: the floorplan
