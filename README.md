@@ -226,8 +226,9 @@ check, the start-cell check of a gate-level change and the spare report on
 the placed database, each on a clean copy and on copies with planted
 faults, which it must find (`make test-connectivity`, `make
 test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
-of `.ci/run` with an empty HOME took 449 s on commit `7627e55`, beside a
-deciding run, and 585 s on `e722da9`; earlier ones took 246 to 554 s.
+of `.ci/run` with an empty HOME took 441 s on commit `2ca5a94`, 449 s on
+`7627e55`, beside a deciding run, and 585 s on `e722da9`; earlier ones took
+246 to 554 s.
 
 ## Flow and sign-off
 
