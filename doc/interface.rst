@@ -104,7 +104,8 @@ Registers are 32 bits wide at word addresses. Table 2 gives the register
 map of the RTL, which releases 1.2 and 1.3 share. An access to an address
 not in the table, or a write to a read-only register, gives ``apb_pslverr``
 = 1 and changes nothing; a read then returns 0.
-``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. Every
+``apb_pstrb`` selects the bytes written; ``apb_pprot`` is ignored. A read
+returns the register as it stands at the end of its setup phase. Every
 transfer completes with no wait state, except while the register file leaves
 reset: ``apb_pready`` is low during ``presetn`` and for two ``pclk`` cycles
 after it rises, so an access started then waits and completes normally.
@@ -122,14 +123,15 @@ address  name            type  fields
 0x014    IRQ_STATUS      W1C   0 ``PAIR_DONE``, 1 ``HEADER_ERROR``,
                                2 ``DECODE_ERROR``, 3 ``ABORT``
 0x018    IRQ_ENABLE      RW    3:0, as ``IRQ_STATUS``
-0x01C    PAIR_COUNT      RO    15:0, pairs completed
+0x01C    PAIR_COUNT      RO    15:0, pairs ended (each ``PAIR_DONE``)
 0x020    SECTION_COUNT   RO    15:0, sections completed by the level-1 pass
 0x024    ERROR_COUNT     WC    15:0, header and decode error events
 0x028    INPUT_PACKETS   RO    15:0, input beats with ``s_axis_tlast``
 =======  ==============  ====  =================================================
 
 Reset values are 0, except ``GEOMETRY``, which resets to ``TILES`` = 8 and
-``ROWS`` = 1080 (0x04380008). Counters wrap at 65,535.
+``ROWS`` = 1080 (0x04380008). Bits outside the named fields read 0 and are
+not stored. Counters wrap at 65,535.
 
 ``ERROR_COUNT`` is cleared by a write (type WC). Any write to 0x024 clears it
 to 0 and completes with ``apb_pslverr`` = 0, whatever ``apb_pwdata`` and
@@ -146,8 +148,9 @@ Field rules
 -----------
 
 - ``FORMAT`` and ``GEOMETRY`` refuse writes with ``apb_pslverr`` = 1 while
-  ``ENABLE`` or ``BUSY`` is set, and also when the written ``TILES`` is 0 or
-  above 8, or ``ROWS`` is odd or 0. A refused write changes no field.
+  ``ENABLE`` or ``BUSY`` is set, and also when the value that the write would
+  leave, with its byte strobes applied, has ``TILES`` 0 or above 8, or
+  ``ROWS`` odd or 0. A refused write changes no field.
 - ``ROWS`` is the rows of each picture (``R``), per Table 1 of the block
   specification. The core uses ``ceil(ROWS / 8)`` strips.
 - ``BUSY`` is high while a pair is in progress or the core still sees
@@ -186,6 +189,8 @@ the core uses it                                the core's copy is unchanged
 APB write of ``ENABLE`` = 1 while a pair runs   the new pair waits until the
                                                 running pair ends or aborts
 APB write of ``ENABLE`` = 0 while a pair runs   the pair finishes; no new pair
+                                                starts unless resynchronization
+                                                opens one
 W1C write to ``IRQ_STATUS`` in the cycle an     the event wins: the bit stays
 event sets the same bit                         set
 write to ``ERROR_COUNT`` in the ``pclk`` cycle  the events are not lost: the

@@ -458,15 +458,16 @@ Errors and synchronization
 Expected section
 ----------------
 
-The front end keeps the expected next section (channel, tile, strip,
-temporal band). At the start of a pair it expects channel 0, tile 0, strip 0,
-TL, and drops every other section without reporting it, including sections
-with damaged headers (after a reset or an abort the stream is usually in
-mid-pair). Each accepted section advances the
-expectation in the order of section 3.7. The pair ends when the level-1 pass
-of its last section (channel 1, tile ``T`` - 1, strip ``S`` - 1, TH) has
-handed its last beat to the output packer; ``PAIR_DONE`` is then set, and a new pair starts if ``ENABLE`` is
-still set.
+The front end keeps the expected next section (channel, tile, strip, temporal
+band). At the start of a pair it expects channel 0, tile 0, strip 0, TL, and
+drops every other section without reporting it, including sections with
+damaged headers (after a reset or an abort the stream is usually in mid-pair).
+Each accepted section advances the expectation in the order of section 3.7.
+Once the pair's last section has been read, the front end reads no more input
+until the next pair starts. The pair ends when the level-1 pass of its last
+section (channel 1, tile ``T`` - 1, strip ``S`` - 1, TH) has handed its last
+beat to the output packer; ``PAIR_DONE`` is then set, and a new pair starts if
+``ENABLE`` is still set.
 
 Header errors
 -------------
@@ -478,11 +479,12 @@ good header and a tile below ``TILES`` (the erroneous section itself if it is
 one) whose channel and tile come after those of the last accepted section in
 pair order. That section is accepted and the expectation continues from it. If
 the section found is channel 0, tile 0, strip 0, TL, the current pair ends
-with ``PAIR_DONE`` and the section opens the next pair, even when it repeats
-the first section of the current pair. Because
-every TH section is accepted only directly after its own TL section, the
-output of a dropped strip is missing and every strip that is sent is correct.
-A TL section that is followed by a dropped TH section produces no output.
+with ``PAIR_DONE`` and the section opens the next pair on the same
+configuration copy, whatever ``ENABLE`` holds, even when it repeats the first
+section of the current pair. Because every TH section is accepted only
+directly after its own TL section, the output of a dropped strip is missing
+and every strip that is sent is correct. A TL section that is followed by a
+dropped TH section produces no output.
 
 Cut sections and length errors
 ------------------------------
@@ -491,16 +493,17 @@ A start-code prefix found before the end of a section cuts it. A word is
 delivered only if all four of its bytes lie before the prefix. The unit in
 transfer keeps the payload words delivered so far, units not yet started are
 decoded with no bits (all zero), and ``DECODE_ERROR`` is set. A length word
-with a marker error or a nonzero zero field, or a cut in the header, is also
-a decode error: a cut or damaged header drops the section, and a damaged
-length word ends the section as a cut does. A cut header is a decode error
-only while a section is expected, and header fields are checked once all six
-header words have arrived. Parsing then goes on at the next start code. A
-stream that stops inside a section leaves the front end waiting for more
-bytes. The front end also holds a word whose last bytes are 0x00 until it
-knows that no prefix starts there, so a stream should close with a start
-code of another type (the sequence end code 0x000001B7 of MPEG-2), which
-releases the last section.
+with a marker error or a nonzero zero field, or a cut in the header, is also a
+decode error: a cut or damaged header drops the section, and a damaged length
+word ends the section as a cut does. A cut header leaves the expected section
+unchanged, and is a decode error only after the pair's first section has been
+accepted and outside the recovery from a header error. Header fields are
+checked once all six header words have arrived. Parsing then goes on at the
+next start code. A stream that stops inside a section leaves the front end
+waiting for more bytes. The front end also holds a word whose last bytes are
+0x00 until it knows that no prefix starts there, so a stream should close with
+a start code of another type (the sequence end code 0x000001B7 of MPEG-2),
+which releases the last section.
 
 Each section with one or more decode errors counts once in ``ERROR_COUNT``,
 as does each header error.
@@ -539,12 +542,13 @@ Configuration copy
 
 The core takes a copy of ``FORMAT`` and ``GEOMETRY`` when a pair starts and
 uses only that copy until the pair ends. A pair starts only while the
-synchronized ``ENABLE`` is high and no pair is in progress. Clearing
-``ENABLE`` lets the running pair finish; no new pair starts. ``STATUS.BUSY``
-is high while a pair is in progress or the core still sees ``ENABLE``, and the
-configuration registers refuse writes while ``ENABLE`` or ``BUSY`` is set.
-A new enable therefore waits for the running pair to finish or abort, and
-always comes with the configuration that was written before it.
+synchronized ``ENABLE`` is high and no pair is in progress, or when
+resynchronization opens it (section 7.2). Clearing ``ENABLE`` lets the running
+pair finish. ``STATUS.BUSY`` is high while a pair is in progress or the core
+still sees ``ENABLE``, and the configuration registers refuse writes while
+``ENABLE`` or ``BUSY`` is set. A new enable therefore waits for the running
+pair to finish or abort, and always comes with the configuration that was
+written before it.
 
 Resets
 ------
@@ -561,12 +565,14 @@ Table 7. Resets
 reset           effect
 ==============  ============================================================
 ``rst_core_n``  Resets all ``clk_core`` logic and its configuration copy, so
-                the pair in progress is aborted. Both FIFOs are flushed.
-                ``s_axis_tready`` is low from the second ``clk_mem`` edge
-                after assertion until the flush ends. The output slice keeps
-                a beat that it presents until the beat is taken. ``ABORT`` is
-                set if a pair was in progress. After release the core waits
-                for the synchronized ``ENABLE`` and starts a new pair.
+                the pair in progress is aborted. Both FIFOs are flushed. The
+                input slice is cleared, so beats accepted before the flush
+                ends are dropped. ``s_axis_tready`` is low from the second
+                ``clk_mem`` edge after assertion until the flush ends. The
+                output slice keeps a beat that it presents until the beat is
+                taken. ``ABORT`` is set if a pair was in progress. After
+                release the core waits for the synchronized ``ENABLE`` and
+                starts a new pair.
 ``rst_mem_n``   Resets the ``clk_mem`` logic, both slices included, and
                 reaches the core as a core reset: both FIFOs are flushed,
                 the pair in progress is aborted and ``ABORT`` is set.
