@@ -50,8 +50,10 @@ Table 1. Plan review
        reads changing multi-bit values.
      - serious
      - The core copies the configuration when a pair starts and uses only
-       the copy; the specification states what ``presetn`` does to a running
-       pair.
+       the copy. It copies an image of the registers that has no reset and
+       follows them only while they accept writes, so ``presetn`` at a pair
+       start cannot change it under the copy. The specification states what
+       ``presetn`` does to a running pair.
      - bench run ``reset_apb``: output equals the model for the
        configuration copied at the pair's start
    * - 3

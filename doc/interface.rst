@@ -198,8 +198,12 @@ in which header or decode error events arrive   count after that cycle equals
                                                 the error events that arrived
                                                 in it
 ``presetn`` during a pair                       registers reset; the pair
-                                                finishes on its copy; events
-                                                during the reset are lost
+                                                finishes on its copy, and
+                                                ``BUSY`` reads 1 and
+                                                ``FORMAT`` and ``GEOMETRY``
+                                                refuse writes until it ends;
+                                                events during the reset are
+                                                lost
 ``rst_core_n`` during a transfer                ``s_axis_tready`` falls within
                                                 two ``clk_mem`` edges; a beat
                                                 presented on ``m_axis`` is held

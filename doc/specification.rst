@@ -500,10 +500,13 @@ unchanged, and is a decode error only after the pair's first section has been
 accepted and outside the recovery from a header error. Header fields are
 checked once all six header words have arrived. Parsing then goes on at the
 next start code. A stream that stops inside a section leaves the front end
-waiting for more bytes. The front end also holds a word whose last bytes are
-0x00 until it knows that no prefix starts there, so a stream should close with
-a start code of another type (the sequence end code 0x000001B7 of MPEG-2),
-which releases the last section.
+waiting for more bytes. Every byte reaches the parser with its beat, but when
+the last two bytes of a beat could still start a prefix (byte 7 is 0x00, and
+for byte 6 also byte 6), the parser waits at them until the next beat
+arrives. A stream should therefore close with a start code of another type
+(the sequence end code 0x000001B7 of MPEG-2), which releases the last section
+wherever it ends in the final beat. Bytes after the end code can be sent with
+``s_axis_tkeep`` low.
 
 Each section with one or more decode errors counts once in ``ERROR_COUNT``,
 as does each header error.
@@ -529,9 +532,12 @@ Every crossing is one of the following:
   ``clk_mem`` to ``clk_core``; output: 16 words of 67 bits, ``clk_core`` to
   ``clk_mem``);
 - a two-flop ``sync_cell`` on a level (``ENABLE``, ``BUSY``) or on a toggle
-  that carries an event (section done, pair done, errors);
-- a configuration register (``FORMAT``, ``GEOMETRY``) that is held static
-  while ``ENABLE`` is set or the core is busy, and is copied by the core only
+  that carries an event count (section done, pair done, errors, input
+  packets). The count is held until the acknowledge toggle returns, and its
+  core side is reset only by ``presetn``, at the same time as the ``pclk``
+  side, so it never changes while ``pclk`` adds it;
+- the register file's image of ``FORMAT`` and ``GEOMETRY`` (section 8.3),
+  which is static while the core can copy it, and is copied by the core only
   while its synchronized enable is high and no pair is in progress.
 
 Each crossing is bounded in the constraints by ``set_max_delay
@@ -540,15 +546,26 @@ Each crossing is bounded in the constraints by ``set_max_delay
 Configuration copy
 ------------------
 
-The core takes a copy of ``FORMAT`` and ``GEOMETRY`` when a pair starts and
-uses only that copy until the pair ends. A pair starts only while the
-synchronized ``ENABLE`` is high and no pair is in progress, or when
-resynchronization opens it (section 7.2). Clearing ``ENABLE`` lets the running
-pair finish. ``STATUS.BUSY`` is high while a pair is in progress or the core
-still sees ``ENABLE``, and the configuration registers refuse writes while
-``ENABLE`` or ``BUSY`` is set. A new enable therefore waits for the running
-pair to finish or abort, and always comes with the configuration that was
-written before it.
+The core takes a copy of ``FORMAT`` and ``GEOMETRY`` when ``ENABLE`` starts
+a pair and uses only that copy until the pair ends. A pair starts only while
+the synchronized ``ENABLE`` is high and no pair is in progress, or when
+resynchronization opens it (section 7.2) on the running pair's copy. Clearing
+``ENABLE`` lets the running pair finish. ``STATUS.BUSY`` is high while a pair
+is in progress or the core still sees ``ENABLE``, and the configuration
+registers refuse writes while ``ENABLE`` or ``BUSY`` is set and for four
+``pclk`` cycles after ``ENABLE`` falls, which covers a pair that starts before
+``BUSY`` has crossed. A new enable therefore waits for the running pair to
+finish or abort, and always comes with the configuration that was written
+before it.
+
+The core copies an image of the registers that the register file keeps in
+``pclk``. The image has no reset and follows the registers only while they
+accept writes. ``presetn`` clears ``ENABLE`` and returns the registers to
+their reset values, but the core may start a pair on the enable for up to
+three ``clk_core`` edges after that, and then copies the image, which still
+holds the written configuration. The ``BUSY`` synchronizer and the four-cycle
+history of ``ENABLE`` also have no reset, so the lock and ``STATUS.BUSY``
+keep showing a pair that runs on through ``presetn``.
 
 Resets
 ------
@@ -557,15 +574,20 @@ Each reset is active low and asserted asynchronously. In its own domain it is
 released through a ``reset_sync``. A reset that reaches another domain is
 synchronized there on assertion as well as on release, through a
 ``sync_cell`` that latches a short pulse and holds it for at least eight
-cycles of the receiving clock. Table 7 gives what each reset alone does.
+cycles of the receiving clock. The one exception is the core side of the
+event handshake, which ``presetn`` resets directly through a ``reset_sync``
+of ``clk_core``, so that it clears together with the ``pclk`` side. Table 7
+gives what each reset alone does.
 
 Table 7. Resets
 
 ==============  ============================================================
 reset           effect
 ==============  ============================================================
-``rst_core_n``  Resets all ``clk_core`` logic and its configuration copy, so
-                the pair in progress is aborted. Both FIFOs are flushed. The
+``rst_core_n``  Resets the ``clk_core`` logic and its configuration copy, so
+                the pair in progress is aborted. The core side of the event
+                handshake is left alone, so events counted before the reset
+                are still reported. Both FIFOs are flushed. The
                 input slice is cleared, so beats accepted before the flush
                 ends are dropped. ``s_axis_tready`` is low from the second
                 ``clk_mem`` edge after assertion until the flush ends. The
@@ -578,8 +600,10 @@ reset           effect
                 the pair in progress is aborted and ``ABORT`` is set.
 ``presetn``     Resets the registers to their reset values, which clears
                 ``ENABLE``. A running pair finishes on its copied
-                configuration and no new pair starts. Events from the core
-                during the reset are lost.
+                configuration, and ``ENABLE`` starts no new pair. ``BUSY``,
+                the configuration lock and the core's image of ``FORMAT``
+                and ``GEOMETRY`` keep their state (section 8.3). Events from
+                the core during the reset are lost.
 ==============  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -33,6 +33,11 @@ if {[dict exists $design defines]} {
 }
 yosys read_slang {*}$slang_args {*}[dict get $design files] $sram_model
 yosys hierarchy -check -top $top
+
+# RTL assertions are for simulation. Their sampled copies would otherwise be
+# kept as flops below.
+yosys chformal -remove
+yosys opt_clean
 foreach parameter {NUM_WMASKS DATA_WIDTH ADDR_WIDTH RAM_DEPTH DELAY VERBOSE T_HOLD} {
     yosys setparam -unset $parameter t:$sram_master
 }

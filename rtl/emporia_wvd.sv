@@ -62,7 +62,7 @@ module emporia_wvd #(
     logic core_reset_seen_mem;
     logic presetn_synced;
     logic core_reset_seen_pclk;
-    logic pclk_reset_seen_core;
+    logic event_reset_n;
 
     reset_sync u_core_reset_sync (
         .clock       (clk_core),
@@ -115,12 +115,13 @@ module emporia_wvd #(
         .foreign_reset_seen (core_reset_seen_pclk)
     );
 
-    reset_crossing u_core_pclk_reset (
-        .clock              (clk_core),
-        .reset_n            (core_reset_n),
-        .foreign_reset_n    (presetn_synced),
-        .test_mode          (test_mode),
-        .foreign_reset_seen (pclk_reset_seen_core)
+    // The core side of the event handshake is reset by presetn alone, at
+    // the same time as the pclk side
+    reset_sync u_event_reset_sync (
+        .clock       (clk_core),
+        .reset_n_in  (presetn),
+        .test_mode   (test_mode),
+        .reset_n_out (event_reset_n)
     );
 
     // ==== Register file ======================================================
@@ -153,7 +154,7 @@ module emporia_wvd #(
         .core_reset_seen    (core_reset_seen_pclk),
         .clk_core           (clk_core),
         .core_reset_n       (core_reset_n),
-        .pclk_reset_seen    (pclk_reset_seen_core),
+        .event_reset_n      (event_reset_n),
         .core_enable        (core_enable),
         .core_busy          (core_busy),
         .section_done_event (section_done_event),

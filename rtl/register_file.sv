@@ -25,7 +25,7 @@ module register_file (
     // Core side
     input  logic        clk_core,
     input  logic        core_reset_n,
-    input  logic        pclk_reset_seen,
+    input  logic        event_reset_n,
     output logic        core_enable,
     input  logic        core_busy,
     input  logic        section_done_event,
@@ -91,15 +91,12 @@ module register_file (
     assign core_event[EVENT_DECODE_ERROR] = decode_error_event;
     assign core_event[EVENT_INPUT_PACKET] = input_packet_event;
 
-    // Events are dropped while the APB domain is in reset. The request
-    // toggles are cleared to match the reset acknowledge toggles, and pclk
-    // logic sees no stale transfer when it leaves reset.
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            request_toggle <= '0;
-            pending_count  <= '0;
-            sent_count     <= '0;
-        end else if (pclk_reset_seen) begin
+    // The core side of the handshake takes presetn, released in clk_core,
+    // and ignores the core reset. A held count then changes only while pclk
+    // is in reset too, never while pclk adds it, and a core reset loses no
+    // event that was already counted.
+    always_ff @(posedge clk_core or negedge event_reset_n) begin
+        if (!event_reset_n) begin
             request_toggle <= '0;
             pending_count  <= '0;
             sent_count     <= '0;
@@ -141,12 +138,12 @@ module register_file (
     // Acknowledge toggles back into the core
     sync_cell #(.WIDTH(EVENT_COUNT)) u_acknowledge_sync (
         .clock    (clk_core),
-        .reset_n  (core_reset_n),
+        .reset_n  (event_reset_n),
         .data_in  (acknowledge_toggle),
         .data_out (acknowledge_core)
     );
 
-    // A core reset arrives as a transfer of zero events
+    // Arrived counts
     logic [EVENT_COUNT-1:0][PENDING_BITS-1:0] arrived_count;
     logic [EVENT_COUNT-1:0]                   arrived_event;
 
@@ -169,9 +166,11 @@ module register_file (
         .data_out (core_enable)
     );
 
+    // BUSY and the ENABLE history below carry no reset, so that the lock and
+    // STATUS keep showing a pair that runs on through presetn
     sync_cell #(.WIDTH(1)) u_busy_sync (
         .clock    (pclk),
-        .reset_n  (presetn_synced),
+        .reset_n  (1'b1),
         .data_in  (core_busy),
         .data_out (busy_synced)
     );
@@ -180,16 +179,12 @@ module register_file (
 
     // The core can still start a pair on an ENABLE pulse before BUSY has
     // crossed back. The lock is therefore held four cycles past a falling
-    // ENABLE.
+    // ENABLE, whether a write or presetn clears it.
     logic [3:0] enable_history;
     logic       config_locked;
 
-    always_ff @(posedge pclk or negedge presetn_synced) begin
-        if (!presetn_synced) begin
-            enable_history <= '0;
-        end else begin
-            enable_history <= {enable_history[2:0], enable};
-        end
+    always_ff @(posedge pclk) begin
+        enable_history <= {enable_history[2:0], enable};
     end
 
     assign config_locked = enable | busy_synced | (|enable_history);
@@ -227,10 +222,19 @@ module register_file (
     logic [15:0] error_count;
     logic [15:0] input_packets;
 
-    assign config_bayer      = format_bayer;
-    assign config_interlaced = format_interlaced;
-    assign config_tiles      = geometry_tiles;
-    assign config_rows       = geometry_rows;
+    // ==== Configuration for the core =========================================
+
+    // The core copies this image of FORMAT and GEOMETRY at a pair start. It
+    // has no reset and follows the registers only while the lock is open, so
+    // presetn at a pair start cannot change it under the core's copy.
+    always_ff @(posedge pclk) begin
+        if (!config_locked) begin
+            config_bayer      <= format_bayer;
+            config_interlaced <= format_interlaced;
+            config_tiles      <= geometry_tiles;
+            config_rows       <= geometry_rows;
+        end
+    end
 
     // ==== Address decode =====================================================
 
@@ -428,6 +432,25 @@ module register_file (
                 error_count <= error_count + 16'(error_increment);
             end
             input_packets <= input_packets + 16'(arrived_count[EVENT_INPUT_PACKET]);
+        end
+    end
+
+    // ==== Checks =============================================================
+
+    // Counts held while pclk takes them. The check compares whole vectors,
+    // because Verilator keeps one sampled value for a $past inside a loop.
+    logic [EVENT_COUNT-1:0][PENDING_BITS-1:0] arrival_mask;
+
+    always_comb begin
+        for (int e = 0; e < EVENT_COUNT; e++) begin
+            arrival_mask[e] = {PENDING_BITS{transfer_arrived[e]}};
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (presetn_synced) begin
+            assert (((sent_count ^ $past(sent_count)) & arrival_mask) == '0)
+                else $error("an event count changed in the cycle in which pclk takes it");
         end
     end
 

@@ -128,9 +128,11 @@ module stream_front_end #(
         end
     end
 
-    // A last byte that is not zero settles the last two flags without the
-    // next beat, so the end of a stream is not held back.
-    assign beat_release    = beat_valid & (fifo_read_valid | (beat_byte[7] != 8'h00)) & slot_free;
+    // A beat enters the queue without waiting for the next one. Without it,
+    // the flags of bytes 6 and 7 stay open while those bytes could still
+    // start a prefix, and the parser waits at them until the next beat
+    // settles them, so a stream's end is never held back.
+    assign beat_release    = beat_valid & slot_free;
     assign fifo_read_ready = pair_open & (~beat_valid | beat_release);
     assign beat_pop        = fifo_read_valid & fifo_read_ready;
 
@@ -166,15 +168,35 @@ module stream_front_end #(
     logic [1:0]  queue_head;
     logic [2:0]  queue_count;
     logic        word_advance;
+    logic [1:0]  flags_open;
+    logic [1:0]  flags_open_next;
 
     assign slot_free = queue_count <= 3'd2;
+
+    // Open flags of the newest word (bit 1 for byte 6, bit 0 for byte 7)
+    assign flags_open_next = fifo_read_valid ? 2'b00
+                           : {(beat_byte[6] == 8'h00) & (beat_byte[7] == 8'h00), beat_byte[7] == 8'h00};
 
     always_ff @(posedge clk_core) begin
         if (beat_release) begin
             queue_word[{queue_tail, 1'b0}]  <= {beat_byte[0], beat_byte[1], beat_byte[2], beat_byte[3]};
             queue_word[{queue_tail, 1'b1}]  <= {beat_byte[4], beat_byte[5], beat_byte[6], beat_byte[7]};
             queue_flags[{queue_tail, 1'b0}] <= {beat_flag[0], beat_flag[1], beat_flag[2], beat_flag[3]};
-            queue_flags[{queue_tail, 1'b1}] <= {beat_flag[4], beat_flag[5], beat_flag[6], beat_flag[7]};
+            queue_flags[{queue_tail, 1'b1}] <= {beat_flag[4], beat_flag[5], beat_flag[6] & ~flags_open_next[1],
+                                                beat_flag[7] & ~flags_open_next[0]};
+        end else if (flags_open != 2'b00 && fifo_read_valid) begin
+            // The stage still holds the released beat, and the FIFO head is the next one
+            queue_flags[{~queue_tail, 1'b1}][1:0] <= {beat_flag[6], beat_flag[7]};
+        end
+    end
+
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            flags_open <= 2'b00;
+        end else if (beat_release) begin
+            flags_open <= flags_open_next;
+        end else if (fifo_read_valid) begin
+            flags_open <= 2'b00;
         end
     end
 
@@ -235,6 +257,22 @@ module stream_front_end #(
 
     assign aligned_valid = (alignment == 2'd0) ? (queue_count != 3'd0) : (queue_count >= 3'd2);
     assign prefix_found  = |aligned_flags;
+
+    // Open flags read as 0. A word that holds one is settled only when a
+    // prefix starts ahead of it.
+    logic [3:0] open_mask;
+    logic       aligned_settled;
+
+    always_comb begin
+        open_mask = 4'b0000;
+        if (queue_count == 3'd1 && alignment == 2'd0) begin
+            open_mask[1:0] = flags_open;
+        end else if (queue_count == 3'd2 && alignment == 2'd3) begin
+            open_mask[0] = flags_open[1];
+        end
+    end
+
+    assign aligned_settled = aligned_valid & ((open_mask == 4'b0000) | prefix_found);
 
     always_comb begin
         casez (aligned_flags)
@@ -441,18 +479,18 @@ module stream_front_end #(
 
         case (state)
             HUNT: begin
-                word_advance = aligned_valid & (prefix_found ? prefix_offset[2] : 1'b1);
+                word_advance = aligned_settled & (prefix_found ? prefix_offset[2] : 1'b1);
             end
             CODE: begin
                 word_advance = aligned_valid & ((aligned_word[7:0] == 8'h01) | skip_offset[2]);
             end
             HEADER: begin
-                word_advance = aligned_valid & (prefix_found ? prefix_offset[2] : 1'b1);
+                word_advance = aligned_settled & (prefix_found ? prefix_offset[2] : 1'b1);
             end
             LENGTH: begin
-                if (aligned_valid && prefix_found) begin
+                if (aligned_settled && prefix_found) begin
                     word_advance = prefix_offset[2];
-                end else if (aligned_valid && token_space) begin
+                end else if (aligned_settled && token_space) begin
                     word_advance     = 1'b1;
                     token_push       = length_word_good;
                     token_push_first = 1'b1;
@@ -461,10 +499,10 @@ module stream_front_end #(
                 end
             end
             PAYLOAD: begin
-                if (aligned_valid && prefix_found) begin
+                if (aligned_settled && prefix_found) begin
                     word_advance   = prefix_offset[2];
                     token_mark_cut = 1'b1;
-                end else if (aligned_valid && token_space) begin
+                end else if (aligned_settled && token_space) begin
                     word_advance    = 1'b1;
                     token_push      = 1'b1;
                     token_push_last = payload_remaining == 11'd1;
@@ -544,7 +582,7 @@ module stream_front_end #(
                 end
 
                 HUNT: begin
-                    if (aligned_valid && prefix_found) begin
+                    if (aligned_settled && prefix_found) begin
                         alignment <= prefix_offset[1:0];
                         state     <= CODE;
                     end
@@ -564,12 +602,12 @@ module stream_front_end #(
                 end
 
                 HEADER: begin
-                    if (aligned_valid && prefix_found) begin
+                    if (aligned_settled && prefix_found) begin
                         alignment          <= prefix_offset[1:0];
                         dropped_request    <= 1'b1;
                         header_cut_request <= mode == RUN;
                         state              <= CODE;
-                    end else if (aligned_valid) begin
+                    end else if (aligned_settled) begin
                         if (header_index == 3'd1) begin
                             header_channel <= aligned_word[31];
                             header_band    <= aligned_word[30];
@@ -626,12 +664,12 @@ module stream_front_end #(
                 end
 
                 LENGTH: begin
-                    if (aligned_valid && prefix_found) begin
+                    if (aligned_settled && prefix_found) begin
                         section_error_request <= 1'b1;
                         alignment             <= prefix_offset[1:0];
                         resume_state          <= CODE;
                         state                 <= FILL;
-                    end else if (aligned_valid && !length_word_good) begin
+                    end else if (aligned_settled && !length_word_good) begin
                         section_error_request <= 1'b1;
                         resume_state          <= HUNT;
                         state                 <= FILL;
@@ -648,7 +686,7 @@ module stream_front_end #(
                 end
 
                 PAYLOAD: begin
-                    if (aligned_valid && prefix_found) begin
+                    if (aligned_settled && prefix_found) begin
                         section_error_request <= 1'b1;
                         alignment             <= prefix_offset[1:0];
                         if (unit_index == LAST_UNIT) begin

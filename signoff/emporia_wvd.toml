@@ -157,7 +157,7 @@ reason = "a domain's released reset reaches another domain only through that dom
 [[crossing]]
 scheme = "qualified"
 from   = ["config_bayer_reg", "config_interlaced_reg", "config_tiles[*]_reg", "config_rows[*]_reg"]
-reason = "FORMAT and GEOMETRY are held static while ENABLE or BUSY is set, and the core copies them only while the synchronized ENABLE is high and no pair runs"
+reason = "the register file's image of FORMAT and GEOMETRY has no reset and follows the registers only while they accept writes, so it is static while ENABLE, BUSY or the four-cycle ENABLE history is set, presetn included, and the core copies it only while the synchronized ENABLE is high and no pair runs"
 
 [[crossing]]
 scheme = "qualified"
@@ -167,4 +167,4 @@ reason = "FIFO words are read only after the synchronized Gray write pointer sho
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_file.sent_count[*]_reg"]
-reason = "the event count is held while its request toggle crosses, and is read only after the synchronized toggle changes"
+reason = "the event count is held while its request toggle crosses, and is read only after the synchronized toggle changes; its side of the handshake is reset only by presetn, at the same time as the pclk side, so it never changes while pclk adds it"

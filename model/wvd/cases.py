@@ -193,8 +193,9 @@ def build(case):
         items = apply_damage(sections, entries, rng)
         packets.append(serialize(items, rng, case.stuffing))
 
-    # The front end holds a word that may open a start-code prefix, so the
-    # stream closes with a sequence end code to release the last section
+    # The parser waits at the last bytes of a beat that may open a
+    # start-code prefix, so the stream closes with a sequence end code to
+    # release the last section
     packets[-1] += SEQUENCE_END
 
     beats = to_input_beats(packets, rng, case.partial_tkeep)
