@@ -147,6 +147,14 @@ foreach iterm [$trunk_net getITerms] {
 # a second-level buffer beside 13 branch buffers, where it arrived 0.62 ns
 # ahead of the other port registers, over the 0.5 ns port skew limit. Such a
 # register is moved to the nearest leaf buffer of the same tree.
+# Leaf buffers by clock root
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> root]} {
+        dict lappend leaf_buffers $root $inst
+    }
+}
+
 set stray 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -164,13 +172,24 @@ foreach net [$block getNets] {
         }
     }
     if {![llength $registers] || [llength $registers] >= $buffers} continue
-    set clock [regsub {^clknet_[0-9_]+_} [$net getName] {}]
+    # The clock is the root whose name ends the net's name. Names are
+    # compared as strings, because a generated clock's name holds escaped
+    # brackets that string match would read as a character class.
+    set clock ""
+    foreach root [dict keys $leaf_buffers] {
+        if {[string length $root] > [string length $clock]
+            && [string range [$net getName] end-[string length $root] end] eq "_$root"} {
+            set clock $root
+        }
+    }
+    if {$clock eq ""} {
+        error "no leaf buffers for the clock of [$net getName]"
+    }
     foreach iterm $registers {
         lassign [$iterm getAvgXY] found x y
         set nearest ""
         set best 1e18
-        foreach inst [$block getInsts] {
-            if {![string match clkbuf_leaf_*_$clock [$inst getName]]} continue
+        foreach inst [dict get $leaf_buffers $clock] {
             lassign [$inst getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best} {
