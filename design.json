@@ -74,11 +74,11 @@
             "+test=backpressure +seed=2",
             "+test=throttle +seed=3",
             "+test=sections +seed=4",
-            "+test=damage +seed=5",
-            "+test=reset_core",
+            "+test=damage,stream_close +seed=5",
+            "+test=reset_core,reset_event",
             "+test=reset_mem",
             "+test=reset_phases +seed=6",
-            "+test=reset_apb",
+            "+test=reset_apb,reset_pair_start,reset_writes",
             "+test=registers,error_clear"
         ],
         "seconds": 20

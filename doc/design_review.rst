@@ -55,7 +55,10 @@ Table 1. Plan review
        start cannot change it under the copy. The specification states what
        ``presetn`` does to a running pair.
      - bench run ``reset_apb``: output equals the model for the
-       configuration copied at the pair's start
+       configuration copied at the pair's start, and ``presetn`` swept
+       across the first three ``clk_core`` edges after an ``ENABLE`` write
+       gives no pair or a pair on the written configuration
+       (``reset_pair_start``)
    * - 3
      - Pictures of 540 or 270 rows leave a last strip of 4 or 6 rows that
        the 22-unit section cannot carry.

@@ -179,12 +179,15 @@ module register_file (
 
     // The core can still start a pair on an ENABLE pulse before BUSY has
     // crossed back. The lock is therefore held four cycles past a falling
-    // ENABLE, whether a write or presetn clears it.
+    // ENABLE, whether a write or presetn clears it. The history takes the
+    // value that the write leaves, because presetn can clear ENABLE before
+    // the next edge samples it.
     logic [3:0] enable_history;
+    logic       enable_next;
     logic       config_locked;
 
     always_ff @(posedge pclk) begin
-        enable_history <= {enable_history[2:0], enable};
+        enable_history <= {enable_history[2:0], enable_next};
     end
 
     assign config_locked = enable | busy_synced | (|enable_history);
@@ -354,6 +357,7 @@ module register_file (
     logic [3:0] irq_enable_next;
 
     assign write_strobe = access_phase & presetn_synced & write_accepted_q;
+    assign enable_next  = (write_strobe && apb_paddr == ADDRESS_CONTROL && apb_pstrb[0]) ? apb_pwdata[0] : enable;
 
     always_comb begin
         irq_status_clear = '0;
@@ -386,9 +390,7 @@ module register_file (
             irq_enable        <= '0;
             irq               <= 1'b0;
         end else begin
-            if (write_strobe && apb_paddr == ADDRESS_CONTROL && apb_pstrb[0]) begin
-                enable <= apb_pwdata[0];
-            end
+            enable <= enable_next;
 
             if (write_strobe && apb_paddr == ADDRESS_FORMAT && apb_pstrb[0]) begin
                 format_bayer      <= apb_pwdata[0];

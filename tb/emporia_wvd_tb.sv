@@ -66,9 +66,41 @@ module emporia_wvd_tb;
     $display("pclk period set to %0.3f ns", period_ns);
   endtask
 
-  longint core_cycles = 0;
+  longint  core_cycles    = 0;
+  realtime core_rise_time = 0.0;
 
-  always @(posedge clk_core) core_cycles <= core_cycles + 1;
+  always @(posedge clk_core) begin
+    core_cycles    <= core_cycles + 1;
+    core_rise_time = $realtime;
+  end
+
+  function automatic longint greatest_divisor(longint a, longint b);
+    longint rest;
+
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
+
+  // The three clocks start at fixed times, so while no period has been
+  // changed their edges repeat exactly after the least common multiple of the
+  // periods (123.45 us at the nominal ones).
+  task automatic align_clocks();
+    longint core_ps;
+    longint pclk_ps;
+    longint repeat_ps;
+    longint now_ps;
+
+    core_ps   = longint'($rtoi((core_high_ns + core_low_ns) * 1000.0 + 0.5));
+    pclk_ps   = longint'($rtoi(pclk_half_ns * 2000.0 + 0.5));
+    repeat_ps = core_ps / greatest_divisor(core_ps, 64'd10000) * 64'd10000;
+    repeat_ps = repeat_ps / greatest_divisor(repeat_ps, pclk_ps) * pclk_ps;
+    now_ps    = longint'($rtoi($realtime * 1000.0 + 0.5));
+    #((repeat_ps - now_ps % repeat_ps) / 1000.0);
+  endtask
 
   // =========================================================================
   // Design
@@ -472,28 +504,41 @@ module emporia_wvd_tb;
 
   // One process drives every transfer, so that each call site stays small.
   // It drives at the falling edge and samples at the completing rising edge.
-  bit          apb_busy        = 1'b0;
-  bit          apb_release     = 1'b0;
-  bit          apb_write_cycle = 1'b0;
-  logic [11:0] apb_address     = '0;
-  logic [31:0] apb_data        = '0;
-  logic [3:0]  apb_strobe      = '0;
-  logic [31:0] apb_read_data   = '0;
-  bit          apb_error       = 1'b0;
-  int          apb_waits       = 0;
-  int          seed            = 1;
+  // A queued read follows a transfer back to back, with no idle cycle. A
+  // transfer may also start during presetn, which then rises as its access
+  // phase begins.
+  bit          apb_busy           = 1'b0;
+  bit          apb_release        = 1'b0;
+  bit          apb_in_reset       = 1'b0;
+  bit          apb_late_release   = 1'b0;
+  bit          apb_follow         = 1'b0;
+  logic [11:0] apb_follow_address = '0;
+  bit          apb_write_cycle    = 1'b0;
+  logic [11:0] apb_address        = '0;
+  logic [31:0] apb_data           = '0;
+  logic [3:0]  apb_strobe         = '0;
+  logic [31:0] apb_read_data      = '0;
+  bit          apb_error          = 1'b0;
+  bit          apb_first_error    = 1'b0;
+  int          apb_waits          = 0;
+  int          seed               = 1;
+  event        apb_completed;
 
   initial forever begin
     int allowed;
 
     @(negedge pclk);
-    if (apb_busy) begin
+    while (apb_busy) begin
       if (apb_release)
         presetn = 1'b1;
       apb_release = 1'b0;
-      if (!presetn)
+      if (!presetn && !apb_in_reset)
         fail($sformatf("APB transfer at 0x%03h started during presetn", apb_address));
-      allowed = apb_reset_edges < READY_EDGES ? RESET_WAITS : 0;
+      if (!presetn)
+        allowed = WAIT_LIMIT;
+      else
+        allowed = apb_reset_edges < READY_EDGES ? RESET_WAITS : 0;
+      apb_in_reset = 1'b0;
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite  = apb_write_cycle;
@@ -502,6 +547,9 @@ module emporia_wvd_tb;
       apb_pstrb   = apb_write_cycle ? apb_strobe : 4'h0;
       apb_pprot   = 3'(random_below(8));
       @(negedge pclk);
+      if (apb_late_release)
+        presetn = 1'b1;
+      apb_late_release = 1'b0;
       apb_penable = 1'b1;
 
       apb_waits = 0;
@@ -518,12 +566,20 @@ module emporia_wvd_tb;
                        apb_waits, allowed));
       apb_read_data = apb_prdata;
       apb_error     = apb_pslverr;
+      -> apb_completed;
 
       @(negedge pclk);
-      apb_psel    = 1'b0;
-      apb_penable = 1'b0;
-      apb_pwrite  = 1'b0;
-      apb_busy    = 1'b0;
+      if (apb_follow) begin
+        apb_first_error = apb_error;
+        apb_write_cycle = 1'b0;
+        apb_address     = apb_follow_address;
+        apb_follow      = 1'b0;
+      end else begin
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite  = 1'b0;
+        apb_busy    = 1'b0;
+      end
     end
   end
 
@@ -535,6 +591,19 @@ module emporia_wvd_tb;
     apb_strobe      = strobe;
     apb_busy        = 1'b1;
     wait (!apb_busy);
+  endtask
+
+  // A write followed at once by a read. The master picks the write up at the
+  // next falling edge, so the caller times the setup phase by when it calls.
+  task automatic apb_write_then_read(logic [11:0] address, logic [31:0] data,
+                                     logic [11:0] read_address, output bit write_error,
+                                     output logic [31:0] read_data, output bit read_error);
+    apb_follow_address = read_address;
+    apb_follow         = 1'b1;
+    apb_transfer(1'b1, address, data, 4'hF);
+    write_error = apb_first_error;
+    read_data   = apb_read_data;
+    read_error  = apb_error;
   endtask
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
@@ -1616,51 +1685,521 @@ module emporia_wvd_tb;
   endtask
 
   // =========================================================================
+  // Domain resets between rounds
+  // =========================================================================
+
+  // The core and stream resets go first, so that the ABORT they may raise has
+  // landed before presetn clears the registers.
+  task automatic reset_domains();
+    source_active = 1'b0;
+    release_output();
+    @(negedge clk_mem);
+    #1.7;
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    #200;
+    @(negedge clk_mem);
+    rst_mem_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #3000;
+
+    @(negedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    #200;
+    @(negedge pclk);
+    presetn = 1'b1;
+    #1000;
+  endtask
+
+  // =========================================================================
+  // Stream close
+  // =========================================================================
+
+  localparam int CLOSE_LIMIT_US = 40;
+
+  // Stuffing bytes ahead of the last section move the 0x01 of the first start
+  // code after it into byte prefix_byte of a beat. The stream ends with that
+  // start code, and the rest of its beat has tkeep low over nonzero data.
+  task automatic close_stream(int prefix_byte);
+    logic [7:0] stream [$];
+    int         section_one;
+    int         close_one;
+    int         shift;
+    int         index;
+    int         beats;
+
+    for (int i = 0; i < case_input_beats; i++)
+      for (int k = 0; k < 8; k++)
+        stream.push_back(input_beats[i][64 + k] ? input_beats[i][8 * k +: 8] : 8'h00);
+
+    // Last section start and the start code after it
+    section_one = -1;
+    close_one   = -1;
+    for (int i = 2; i + 1 < stream.size(); i++) begin
+      if (stream[i - 2] != 8'h00 || stream[i - 1] != 8'h00 || stream[i] != 8'h01)
+        continue;
+      if (stream[i + 1] == 8'h01) begin
+        section_one = i;
+        close_one   = -1;
+      end else if (section_one >= 0 && close_one < 0) begin
+        close_one = i;
+      end
+    end
+    if (section_one < 0 || close_one < 0) begin
+      fail({"case ", case_name, ": no start code follows the last section"});
+      finish_bench();
+    end
+
+    shift  = ((prefix_byte - close_one) % 8 + 8) % 8;
+    stream = stream[0:close_one + 1];
+    for (int k = 0; k < shift; k++)
+      stream.insert(section_one - 2, 8'h00);
+
+    beats = (stream.size() + 7) / 8;
+    for (int i = 0; i < beats; i++) begin
+      input_beats[i] = '0;
+      for (int k = 0; k < 8; k++) begin
+        index = 8 * i + k;
+        if (index < stream.size()) begin
+          input_beats[i][64 + k]    = 1'b1;
+          input_beats[i][8 * k +: 8] = stream[index];
+        end else begin
+          input_beats[i][8 * k +: 8] = 8'(1 + random_below(255));
+        end
+      end
+    end
+    input_beats[beats - 1][72] = 1'b1;
+    case_input_beats = beats;
+    $display("case %s: last section moved by %0d bytes, stream ends with 0x01 in byte %0d of beat %0d",
+             case_name, shift, prefix_byte, beats - 1);
+  endtask
+
+  // A hang is reported and cleared by the domain resets, so the next round
+  // still runs.
+  task automatic stream_close_round(string name, int prefix_byte, string what);
+    logic [31:0] status;
+    logic [31:0] irq_status;
+
+    load_case(name);
+    close_stream(prefix_byte);
+    configure_case();
+    scoreboard_start(1);
+    source_start(1);
+    enable_pairs(1, CLOSE_LIMIT_US);
+
+    for (int waited = 0; source_accepted < case_input_beats; waited++) begin
+      if (waited == CLOSE_LIMIT_US) begin
+        fail($sformatf("case %s, %s: %0d of %0d input beats taken after %0d us", case_name,
+                       what, source_accepted, case_input_beats, CLOSE_LIMIT_US));
+        report_state();
+        reset_domains();
+        return;
+      end
+      #1000;
+    end
+
+    // Section released with no further input
+    for (int waited = 0; ; waited++) begin
+      apb_read(IRQ_STATUS, irq_status);
+      if ((irq_status & PAIR_DONE) != 0)
+        break;
+      if (waited == CLOSE_LIMIT_US) begin
+        apb_read(STATUS, status);
+        fail($sformatf("case %s, %s: no PAIR_DONE %0d us after the last input beat, %s", case_name,
+                       what, CLOSE_LIMIT_US, $sformatf("%0d of %0d output beats, STATUS 0x%0h",
+                                                       received, expected_length, status)));
+        report_state();
+        reset_domains();
+        return;
+      end
+      #1000;
+    end
+    apb_wait(STATUS, 32'h1, 32'h0, 20, "BUSY to fall");
+    wait_output(expected_length, 20);
+    #3000;
+    check_case_end(1, 32'h0);
+    source_active = 1'b0;
+    $display("case %s, %s: released", case_name, what);
+  endtask
+
+  task automatic test_stream_close();
+    irq_mask = 32'hF;
+    for (int end_byte = 0; end_byte < 3; end_byte++)
+      stream_close_round("yuv_single_strip", end_byte + 3,
+                         $sformatf("last section ending in byte %0d", end_byte));
+    stream_close_round("cut_last_section", 2, "cut with 0x01 in byte 2 of the final beat");
+    stream_close_round("cut_last_section", 5, "cut with 0x01 in byte 5 of the final beat");
+  endtask
+
+  // =========================================================================
+  // presetn at a pair start
+  // =========================================================================
+
+  localparam int  START_FIRST_NS = 4;
+  localparam int  START_LAST_NS  = 36;
+  localparam int  START_IDLE_US  = 10;
+  localparam int  START_LIMIT_US = 60;
+  localparam real START_PHASES [4] = '{2.5, 5.5, 8.5, 11.5};
+
+  realtime start_enable_time  = 0.0;
+  realtime start_first_edge   = 0.0;
+  longint  start_enable_edges = 0;
+  int      start_reset_edges  = 0;
+  real     start_offset_ns    = 0.0;
+  int      start_hold_ns      = 0;
+  bit      start_reset_done   = 1'b0;
+
+  // The ENABLE write is started at the pclk cycle that puts the first clk_core
+  // edge after its last edge phase_ns later. With no wait state that edge
+  // comes 2.5 pclk periods after the falling edge at which the call is made.
+  // The phase moves by 0.31 ns a cycle, so a 0.4 ns window is always met.
+  task automatic write_enable_at_phase(real phase_ns);
+    real core_ns;
+    real since;
+    real first;
+
+    core_ns = core_high_ns + core_low_ns;
+    forever begin
+      @(negedge pclk);
+      since = $realtime + 5.0 * pclk_half_ns - core_rise_time;
+      first = core_ns - (since - core_ns * $floor(since / core_ns));
+      if (first > phase_ns - 0.2 && first < phase_ns + 0.2)
+        break;
+    end
+    #1;
+    apb_write(CONTROL, 32'h1);
+  endtask
+
+  // Outcome 0 is no pair, 1 a pair on the written configuration, 2 anything
+  // else. The clk_core edges from the end of the ENABLE write to the fall of
+  // presetn place each offset against the core's enable synchronizer. The
+  // quarter-nanosecond offsets keep presetn off the pclk and clk_mem edges.
+  task automatic pair_start_round(real offset_ns, real phase_ns, output int outcome);
+    bit          busy_seen;
+    logic [31:0] status;
+    logic [31:0] irq_status;
+    logic [31:0] pairs;
+    logic [31:0] errors;
+    logic [31:0] sections;
+    string       seen;
+
+    reset_domains();
+    load_case("bayer_two_rows");
+    configure_case();
+
+    // presetn timed from the pclk edge that ends the ENABLE write
+    start_offset_ns  = offset_ns;
+    start_hold_ns    = 50 + random_below(151);
+    start_reset_done = 1'b0;
+    fork
+      begin
+        @(apb_completed);
+        start_enable_time  = $realtime;
+        start_enable_edges = core_cycles;
+        fork
+          begin
+            @(posedge clk_core);
+            start_first_edge = $realtime - start_enable_time;
+          end
+        join_none
+        #(start_offset_ns);
+        presetn           = 1'b0;
+        start_reset_edges = int'(core_cycles - start_enable_edges);
+        #(start_hold_ns);
+        presetn          = 1'b1;
+        start_reset_done = 1'b1;
+      end
+    join_none
+    write_enable_at_phase(phase_ns);
+    wait (start_reset_done);
+    #200;
+
+    // Stream of the pair
+    scoreboard_start(1);
+    source_start(1);
+    busy_seen = 1'b0;
+    for (int waited = 0; waited < START_LIMIT_US; waited++) begin
+      apb_read(STATUS, status);
+      apb_read(IRQ_STATUS, irq_status);
+      apb_read(PAIR_COUNT, pairs);
+      busy_seen |= status[0];
+      if (pairs == 32'h1 && !status[0])
+        break;
+      if ((irq_status & ~PAIR_DONE) != 32'h0)
+        break;
+      if (!busy_seen && received == 0 && waited >= START_IDLE_US)
+        break;
+      #1000;
+    end
+    #2000;
+    apb_read(STATUS, status);
+    apb_read(IRQ_STATUS, irq_status);
+    apb_read(PAIR_COUNT, pairs);
+    apb_read(ERROR_COUNT, errors);
+    apb_read(SECTION_COUNT, sections);
+    source_active = 1'b0;
+
+    if (!busy_seen && !status[0] && received == 0 && pairs == 32'h0 && irq_status == 32'h0 &&
+        errors == 32'h0 && source_accepted <= 9) begin
+      outcome = 0;
+      seen    = "no pair";
+    end else if (!status[0] && pairs == 32'h1 && received == expected_length &&
+                 irq_status == PAIR_DONE && errors == 32'h0 && sections == 32'(case_sections) &&
+                 source_accepted == case_input_beats) begin
+      outcome = 1;
+      seen    = "pair on the written configuration";
+    end else begin
+      outcome = 2;
+      seen    = $sformatf("STATUS 0x%0h, IRQ_STATUS 0x%0h, PAIR_COUNT %0d, ERROR_COUNT %0d, %s",
+                          status, irq_status, pairs, errors,
+                          $sformatf("%0d of %0d output beats", received, expected_length));
+      fail($sformatf("presetn %0.2f ns after the ENABLE write, after clk_core edge %0d: %s",
+                     offset_ns, start_reset_edges, seen));
+    end
+    $display("pair start: presetn %0.2f ns after the ENABLE write, %s, held %0d ns: %s", offset_ns,
+             $sformatf("after clk_core edge %0d (first at %0.2f ns)", start_reset_edges,
+                       start_first_edge), start_hold_ns, seen);
+  endtask
+
+  task automatic test_reset_pair_start();
+    int outcome;
+    int outcomes [3];
+    int edges    [4];
+
+    outcomes = '{0, 0, 0};
+    edges    = '{0, 0, 0, 0};
+    irq_mask = 32'hF;
+    for (int offset_ns = START_FIRST_NS; offset_ns <= START_LAST_NS; offset_ns++) begin
+      pair_start_round(offset_ns + 0.25, START_PHASES[offset_ns % 4], outcome);
+      outcomes[outcome]++;
+      edges[start_reset_edges > 3 ? 3 : start_reset_edges]++;
+    end
+    reset_domains();
+
+    $display("pair start: %0d rounds with no pair, %0d on the written configuration, %0d other",
+             outcomes[0], outcomes[1], outcomes[2]);
+    $display("pair start: presetn after clk_core edge 0, 1, 2, 3 or later: %0d, %0d, %0d, %0d",
+             edges[0], edges[1], edges[2], edges[3]);
+    for (int edge_count = 0; edge_count < 4; edge_count++)
+      if (edges[edge_count] == 0)
+        fail($sformatf("no presetn fell after clk_core edge %0d of the ENABLE write", edge_count));
+  endtask
+
+  // =========================================================================
+  // Configuration writes across presetn
+  // =========================================================================
+
+  // presetn falls just after a rising edge and stays low over the given
+  // number of rising edges. The write is picked up at the falling edge after
+  // the call, so the call waits 1 ns past a falling edge to keep off that race.
+  task automatic reset_write_round(int cycles, bit after, bit enable);
+    bit          write_error;
+    bit          read_error;
+    logic [31:0] status;
+    string       where;
+    string       state;
+
+    apb_write(CONTROL, {31'h0, enable});
+    @(posedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    if (after) begin
+      repeat (cycles) @(negedge pclk);
+      #1;
+      apb_release = 1'b1;
+      where       = "in the first cycle after presetn";
+    end else begin
+      repeat (cycles - 1) @(negedge pclk);
+      if (cycles > 1)
+        #1;
+      apb_in_reset     = 1'b1;
+      apb_late_release = 1'b1;
+      where            = "in presetn";
+    end
+    apb_write_then_read(FORMAT, 32'h3, STATUS, write_error, status, read_error);
+
+    state = enable ? "set" : "cleared";
+    where = $sformatf("%s (%0d cycles, ENABLE %s)", where, cycles, state);
+    if (!write_error)
+      fail({"FORMAT write with its setup phase ", where, " gave no PSLVERR while a pair runs"});
+    if (read_error || status[0] !== 1'b1)
+      fail($sformatf("STATUS read straight after the FORMAT write %s reads 0x%0h, %s", where,
+                     status, "expected BUSY 1"));
+    apb_check(FORMAT, 32'h0, {"FORMAT after a write ", where});
+  endtask
+
+  task automatic test_reset_writes();
+    reset_domains();
+    load_case("bayer_two_rows");
+    irq_mask = PAIR_DONE;
+    configure_case();
+    scoreboard_start(1);
+    source_start(1);
+    apb_write(CONTROL, 32'h1);
+    apb_wait(STATUS, 32'h1, 32'h1, 20, "BUSY after ENABLE");
+    stall_output(121);
+
+    for (int cleared = 0; cleared < 2; cleared++)
+      for (int cycles = 1; cycles <= 8; cycles++)
+        for (int after = 0; after < 2; after++)
+          reset_write_round(cycles, after[0], !cleared[0]);
+
+    // Pair finishes, and no other starts
+    release_output();
+    apb_wait(PAIR_COUNT, 32'hFFFF, 32'h1, 60, "the pair to end after the resets");
+    apb_wait(STATUS, 32'h1, 32'h0, 20, "BUSY to fall");
+    wait_output(expected_length, 20);
+    #3000;
+    if (received != expected_length)
+      fail($sformatf("case %s: %0d beats received, expected %0d", case_name, received,
+                     expected_length));
+    apb_check(STATUS, 32'h0, "STATUS with ENABLE cleared by presetn");
+    source_active = 1'b0;
+  endtask
+
+  // =========================================================================
+  // Core reset at an event arrival
+  // =========================================================================
+
+  // rst_core_n falls this long before the pclk edge that takes an event
+  localparam real EVENT_RESET_LEAD_NS = 3.0;
+
+  longint event_arrival = 0;
+  longint event_output  = 0;
+  int     event_hits    = 0;
+
+  task automatic check_counter_moved(logic [11:0] address, logic [31:0] base, string what);
+    logic [31:0] data;
+
+    apb_read(address, data);
+    if (data !== base && data !== 32'(16'(base + 32'h1)))
+      fail($sformatf("%s reads %0d after a core reset at an event arrival, expected %0d or %0d",
+                     what, data, base, 16'(base + 32'h1)));
+  endtask
+
+  // Every round starts at the same phase of all three clocks, so it repeats
+  // the first round cycle for cycle. The first round gives the pclk edge at
+  // which the first decode error of bad_length raises irq, and the first TH
+  // output beat confirms the repeat. With the count held, irq rises at the
+  // aimed edge. A count cleared by the reset adds nothing and irq stays low.
+  task automatic event_reset_round(int round, int offset);
+    longint      round_edge;
+    longint      round_cycle;
+    longint      target;
+    bit          repeated;
+    logic [31:0] first_count;
+    logic [31:0] errors;
+    logic [31:0] status;
+    string       where;
+
+    reset_domains();
+    align_clocks();
+    round_edge  = pclk_edges;
+    round_cycle = core_cycles;
+    start_error_pair("bad_length");
+    first_count = base_errors;
+    target      = round_edge + event_arrival + offset;
+
+    // Counters read just ahead of the aimed edge
+    if (pclk_edges < target - 16)
+      wait (pclk_edges >= target - 16);
+    read_counters();
+    if (pclk_edges >= target - 1)
+      fail($sformatf("event reset round %0d: edge %0d passed before the core reset", round,
+                     target - round_edge));
+    wait (pclk_edges >= target - 1);
+    repeated = section_first_cycle.size() > 0 &&
+               section_first_cycle[0] - round_cycle == event_output;
+    where = repeated ? "timing as in the first round" : "timing not repeated";
+    $display("event reset round %0d: rst_core_n %0.1f ns before pclk edge %0d of the round, %s",
+             round, EVENT_RESET_LEAD_NS, target - round_edge, where);
+    @(negedge pclk);
+    source_active = 1'b0;
+    #(pclk_half_ns - EVENT_RESET_LEAD_NS);
+    rst_core_n = 1'b0;
+    #200;
+    rst_core_n = 1'b1;
+    #5000;
+
+    if (rise_edge == target)
+      where = "arrived in the cycle of the reset";
+    else if (rise_edge > round_edge)
+      where = $sformatf("arrived at edge %0d", rise_edge - round_edge);
+    else
+      where = "did not arrive";
+    if (rise_edge == target || (offset == 0 && repeated)) begin
+      event_hits++;
+      $display("event reset round %0d: rst_core_n fell in the arrival cycle, decode error %s",
+               round, where);
+    end else begin
+      $display("event reset round %0d: decode error %s", round, where);
+    end
+
+    // Each count moved by its event or not at all
+    apb_read(ERROR_COUNT, errors);
+    apb_read(IRQ_STATUS, status);
+    if (errors !== first_count && errors !== 32'(16'(first_count + 32'h1)))
+      fail($sformatf("event reset round %0d: ERROR_COUNT reads %0d, expected %0d or %0d", round,
+                     errors, first_count, 16'(first_count + 32'h1)));
+    if ((errors !== first_count) !== status[2])
+      fail($sformatf("event reset round %0d: ERROR_COUNT %0d with IRQ_STATUS 0x%0h", round, errors,
+                     status));
+    check_counter_moved(PAIR_COUNT,    base_pairs,    "PAIR_COUNT");
+    check_counter_moved(SECTION_COUNT, base_sections, "SECTION_COUNT");
+    check_counter_moved(INPUT_PACKETS, base_packets,  "INPUT_PACKETS");
+    check_irq(|(status & irq_mask), "irq after a core reset at an event arrival");
+  endtask
+
+  task automatic test_reset_event();
+    int     offsets [3] = '{-1, 0, 1};
+    longint round_edge;
+    longint round_cycle;
+
+    irq_mask = DECODE_ERROR;
+
+    // Arrival edge of the first decode error
+    reset_domains();
+    align_clocks();
+    round_edge  = pclk_edges;
+    round_cycle = core_cycles;
+    start_error_pair("bad_length");
+    wait_error_arrival(round_edge);
+    event_arrival = rise_edge - round_edge;
+    if (section_first_cycle.size() == 0)
+      fail("bad_length: the first decode error arrived before any TH output");
+    else
+      event_output = section_first_cycle[0] - round_cycle;
+    wait_pairs_done(1, (case_sections + 8) * section_budget_us);
+    check_case_end(1, 32'h0);
+    source_active = 1'b0;
+    $display("event reset: first decode error at pclk edge %0d of the round", event_arrival);
+
+    foreach (offsets[i])
+      event_reset_round(i, offsets[i]);
+    $display("event reset: %0d of %0d core resets fell in an arrival cycle", event_hits,
+             $size(offsets));
+    if (event_hits == 0)
+      fail("no rst_core_n fell inside the pclk cycle in which an event arrived");
+    reset_domains();
+  endtask
+
+  // =========================================================================
   // Run
   // =========================================================================
 
-  initial begin
-    int watchdog_us;
-
-    $timeformat(-9, 1, " ns", 12);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state ^= 32'(seed) * 32'h9E37_79B9;
-    if (random_state == 0)
-      random_state = 32'h1;
-
-    case (test_name)
-      "workload":     watchdog_us = 3000;
-      "backpressure": watchdog_us = 6000;
-      "throttle":     watchdog_us = 6000;
-      default:        watchdog_us = 5000;
+  function automatic int watchdog_limit_us(string name);
+    case (name)
+      "workload":     return 3000;
+      "backpressure": return 6000;
+      "throttle":     return 6000;
+      default:        return 5000;
     endcase
-    fork
-      begin
-        #(watchdog_us * 1000);
-        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
-        finish_bench();
-      end
-    join_none
+  endfunction
 
-    // Resets fall at once and rise one domain after another
-    #0.5;
-    rst_core_n = 1'b0;
-    rst_mem_n  = 1'b0;
-    presetn    = 1'b0;
-    #100;
-    powered_up = 1'b1;
-    #100;
-    @(negedge clk_mem);
-    rst_mem_n = 1'b1;
-    @(negedge pclk);
-    presetn = 1'b1;
-    @(negedge clk_core);
-    rst_core_n = 1'b1;
-    #1000;
-
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload":
         test_workload();
       "formats": begin
@@ -1694,6 +2233,8 @@ module emporia_wvd_tb;
         sink_ready_percent = 95;
         run_cases('{"cut_section", "bad_length", "overrun", "foreign_codes"});
       end
+      "stream_close":
+        test_stream_close();
       "reset_core":
         test_stream_reset(1'b0);
       "reset_mem":
@@ -1706,18 +2247,72 @@ module emporia_wvd_tb;
       end
       "reset_apb":
         test_apb_reset();
+      "reset_pair_start":
+        test_reset_pair_start();
+      "reset_writes":
+        test_reset_writes();
+      "reset_event":
+        test_reset_event();
       "registers":
         test_registers();
       "error_clear":
         test_error_clear();
-      // Sign-off takes at most twelve runs, so one run holds both tests
-      "registers,error_clear": begin
-        test_registers();
-        test_error_clear();
-      end
       default:
-        fail({"unknown test ", test_name});
+        fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Sign-off takes at most twelve runs, so +test= may list several tests,
+  // separated by commas, which run in order.
+  initial begin
+    string tests [$];
+    int    first;
+    int    watchdog_us;
+
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 32'(seed) * 32'h9E37_79B9;
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    watchdog_us = 0;
+    foreach (tests[i])
+      watchdog_us += watchdog_limit_us(tests[i]);
+    fork
+      begin
+        #(watchdog_us * 1000);
+        fail($sformatf("watchdog: test %s still running after %0d us", test_name, watchdog_us));
+        finish_bench();
+      end
+    join_none
+
+    // Resets fall at once and rise one domain after another
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_mem_n  = 1'b0;
+    presetn    = 1'b0;
+    #100;
+    powered_up = 1'b1;
+    #100;
+    @(negedge clk_mem);
+    rst_mem_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    #1000;
+
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
+    foreach (tests[i])
+      run_test(tests[i]);
     finish_bench();
   end
 
