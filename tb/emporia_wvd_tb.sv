@@ -2231,7 +2231,7 @@ module emporia_wvd_tb;
       "damage": begin
         source_gap_percent = 10;
         sink_ready_percent = 95;
-        run_cases('{"cut_section", "bad_length", "overrun", "foreign_codes"});
+        run_cases('{"cut_section", "bad_length", "overrun", "short_last_unit", "foreign_codes"});
       end
       "stream_close":
         test_stream_close();
