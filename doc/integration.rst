@@ -490,6 +490,27 @@ The APB inputs need about half the setup time of release 1.2, because the
 clear's decode is now synthesized with the register file. Every group stays
 within its port budget.
 
+Repairs after release 1.3
+=========================
+
+The RTL after release 1.3 repairs four of its faults and needs a new layout
+from synthesis on, with the outline, pins, floorplan, spare groups, clock
+plan and port budgets of release 1.3. That layout is not yet signed off, so
+these notes give no views or figures for it, and the views of release 1.3
+do not have the repairs. For the chip, the changes are these:
+
+- A stream may close with the end code in any byte of its final beat and
+  the rest of the beat sent with ``s_axis_tkeep`` low. The last section is
+  then released without further input.
+- ``presetn`` no longer resets the core's image of ``FORMAT`` and
+  ``GEOMETRY``, the ``BUSY`` synchronizer or the ``ENABLE`` history. A pair
+  that runs through ``presetn`` keeps ``STATUS.BUSY`` at 1 and the
+  configuration registers locked until it ends.
+- The core side of the event handshake takes ``presetn`` through its own
+  ``reset_sync`` of ``clk_core`` (``u_event_reset_sync``) and ignores
+  ``rst_core_n``, so events that the core counted before a core reset still
+  reach the counters.
+
 What was run
 ============
 

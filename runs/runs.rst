@@ -558,10 +558,28 @@ Table 1. Runs
      - 0
      - 0
      - SIGNOFF PASS with the release bars, 29 groups
+   * - ``function_22``
+     - ``b960b21``
+     - sign-off ``--only lock,design,coverage,mutants``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed; coverage 98.8% and 98.6%, mutants 29 of 30 and 16 of 20 (mutant 93 survived, caught on ``44e1b8f``)
+   * - ``deciding_22``
+     - ``b960b21``, empty build folder, fresh checkout
+     - first eco round, whose detailed route did not converge
+     - +0.275
+     - 0
+     - +0.039
+     - 0
+     - 0 after detailed route, 4,088 in the eco round
+     - 51,579 cells; figures from the extraction after detailed route; no verdict
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
 ``rc_correlation.rst``, ``closure.rst``, ``views.rst``,
 ``release_1_1_endpoints.rst``, ``release_1_1_gds.rst``,
 ``error_clear.rst``, ``error_clear_crossing.rst``, ``spare_cells.rst``,
-``release_1_3.rst``.
+``release_1_3.rst``, ``rtl_repairs.rst``.

@@ -1,0 +1,190 @@
+.. ===========================================================================
+.. rtl_repairs.rst: RTL repairs after release 1.3 and their layout run
+.. ===========================================================================
+
+==============================================
+Run record: RTL repairs after release 1.3
+==============================================
+
+Four faults of the release 1.3 RTL (commit ``37a7c90``) are repaired in
+``rtl/stream_front_end.sv``, ``rtl/register_file.sv`` and
+``rtl/emporia_wvd.sv``, in commits ``d75eeb6`` and ``b960b21``. Each fault
+has a bench test that fails on ``37a7c90``. The repaired RTL needs a new
+layout from synthesis on, with the outline, pins, floorplan, spare groups,
+clock tree plan and constraints of release 1.3. Its first layout run,
+``deciding_22``, routed the block cleanly, but the first eco round did not
+converge (section 4), so the repaired design is not yet signed off.
+
+1. Faults and repairs
+=====================
+
+1.1 Stream close
+----------------
+
+The front end held a whole beat back until the next beat arrived whenever
+its byte 7 was 0x00. A stream that ends its last section in byte 0, 1 or 2
+of the final beat, with the end code 00 00 01 B7 right after it and the rest
+of the beat sent with ``s_axis_tkeep`` low, therefore never released the
+section. Only the prefix flags of bytes 6 and 7 depend on the next beat. A
+beat now enters the word queue at once. Without the next beat, the flags of
+bytes 6 and 7 stay open while those bytes could start a prefix, and the
+parser waits only at an aligned word that holds an open flag with no prefix
+ahead of it. The next beat settles the flags in the queue.
+
+1.2 presetn at a pair start
+---------------------------
+
+``presetn`` reset ``FORMAT`` and ``GEOMETRY`` asynchronously while the
+``ENABLE`` synchronizer still showed ``ENABLE`` to the core for two
+``clk_core`` edges, and the core copied the registers at the first edge at
+which it saw ``ENABLE``. The core now copies an image of the registers that
+has no reset and follows them only while the configuration lock is open.
+
+The first version of this repair still failed 17 of the 33 offsets of the
+bench sweep. ``presetn`` 4 to 24 ns after the ``ENABLE`` write cleared
+``ENABLE`` before any ``pclk`` edge had sampled it into the four-cycle
+history, so the lock opened at once and the image took the reset values at
+the next ``pclk`` edge, before the core's copy. The history now takes the
+value that the write leaves (commit ``b960b21``).
+
+1.3 Writes across presetn
+-------------------------
+
+The ``BUSY`` synchronizer and the ``ENABLE`` history were reset by
+``presetn``, so a ``FORMAT`` write set up in the reset or in the first cycle
+after it saw the lock open while a pair ran, and ``STATUS`` read ``BUSY`` 0.
+Both now carry no reset and keep tracking the core through ``presetn``.
+They are known four ``pclk`` edges after power-up, while the resets are
+still asserted.
+
+1.4 Event count under a core reset
+----------------------------------
+
+The core reset cleared the request toggles and the held counts of the event
+handshake asynchronously, so a count could change under the ``pclk``
+adders in the cycle in which they took it. The core side of the handshake
+(request toggles, pending and sent counts, acknowledge synchronizer) is now
+reset by ``presetn`` alone, through a ``reset_sync`` of ``clk_core``
+(``u_event_reset_sync``), at the same time as the ``pclk`` side. A core
+reset leaves it alone, so events counted before the reset are still
+reported. An assertion in the register file checks at every ``pclk`` edge
+that a count being taken equals its value at the previous edge. Synthesis
+removes assertions (``chformal -remove``).
+
+2. Bench tests
+==============
+
+Each test was run on ``37a7c90`` (with the assertion added for the last
+one) and on ``b960b21``. Table 1 gives the outcomes. The twelve runs stay
+twelve, so the tests join runs of the same theme.
+
+Table 1. Bench tests of the repairs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - test (run)
+     - input
+     - ``37a7c90``
+     - ``b960b21``
+   * - ``stream_close`` (``damage,stream_close``)
+     - last section ends in byte 0, 1 or 2 of the final beat; two cuts whose
+       0x01 lies in a final beat ending in 0x00
+     - 5 of 5 rounds hang, no ``PAIR_DONE`` 40 us after the last beat
+     - 5 of 5 pass
+   * - ``reset_pair_start`` (``reset_apb,...``)
+     - ``presetn`` 4.25 to 36.25 ns after the ``ENABLE`` write, 33 offsets
+     - 24 offsets run a pair on the reset configuration
+     - 4 no pair, 29 a pair on the written configuration
+   * - ``reset_writes`` (``reset_apb,...``)
+     - ``FORMAT`` write set up in ``presetn`` or the cycle after it, then
+       ``STATUS``, while a pair runs
+     - 32 of 32 rounds accept the write and read ``BUSY`` 0
+     - every round refused, ``BUSY`` 1
+   * - ``reset_event`` (``reset_core,reset_event``)
+     - ``rst_core_n`` 3 ns before the ``pclk`` edge that ends an error's
+       arrival cycle
+     - the assertion stops the run in round 1
+     - passes; the reset falls in the arrival cycle in round 1 of 3
+
+A zero-delay simulation shows the lost count only as an addition of 0, so
+``reset_event`` rests on the assertion, and the bench can check through APB
+only that each counter moved by the event or not at all.
+
+3. Flow fault
+=============
+
+The new netlist made the clock tree builder hang one register of decoder 1
+on a branch buffer of its gated clock. The stage that moves such registers
+to the nearest leaf buffer matched leaf buffer names with ``string match``,
+which reads the escaped brackets of ``g_decoder\[1\]`` as a character class,
+and stopped::
+
+    Error: cts.tcl, 190 no leaf buffer of leaf_g_decoder\[1\].u_band_decoder.datapath_clock
+
+The stage now groups the leaf buffers by clock root and finds a net's root
+by string comparison (commit ``634edfe``). The register moved 47 um to
+``clkbuf_leaf_1_g_decoder\[1\].u_band_decoder.datapath_clock``.
+
+4. Layout run
+=============
+
+Run ``deciding_22`` ran ``make signoff`` on ``b960b21`` in a fresh checkout
+with an empty build folder, from 21:00. Synthesis gave 51,579 cells (51,391
+in release 1.3). Table 2 gives the figures of the stages it finished.
+
+Table 2. Run ``deciding_22``, stage figures
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - figure
+     - value
+   * - global route (estimate)
+     - setup at ss, hold at ff
+     - +0.164 ns, +0.099 ns
+   * - detailed route
+     - router violations
+     - 0, after 3,538 s
+   * - extraction after detailed route
+     - setup at ss, hold at ff
+     - +0.275 ns, +0.039 ns
+   * - extraction after detailed route
+     - slew and capacitance misses, pins within the slew margin
+     - 60, 205
+
+The first eco round made six clock buffers ``buf_16``, buffered one SRAM
+read-data net, made four drivers larger and changed 64 cells in all. It
+routed 352 nets again and the nets of 48 slew pins, and lifted the guides
+of 289 of them (78,439 um) to met3 and met4. Two attempts stopped on a pin
+without access (``RESET_B`` of two flops) and cleared the wires around it.
+The third attempt ended with 4,088 violations, unchanged over its last
+iterations, and the antenna rerouting that followed started from 5,397::
+
+    Viol/Layer        met1    via   met2   via2   met3   via3   met4
+    Metal Spacing       88      0     25      0    198      0      6
+    Short              251      1    145      6   2881      2    485
+
+Of the 2,881 met3 shorts, 2,878 are between two signal nets, and 1,553 of
+them lie in a band across the core between y = 1,000 and 1,200 um, from
+x = 1,000 to 2,800 um. The round lifts to met3 and met4 the guides of 289
+of the nets that it routes again (352 changed nets and the nets of 48 slew
+pins), so the number of lifted nets is the first suspect. The cause was not traced further in this run. The database
+after detailed routing meets setup and hold and has no router violation,
+but it still has the 60 slew and capacitance misses that the eco round
+exists to repair.
+
+5. Not run
+==========
+
+Sign-off of the repaired layout, the project's own checks on it,
+``make views`` and ``signoff run --release`` were not run, because no eco
+round has finished. The bench, coverage and mutation checks ran on the
+repaired RTL: on ``b960b21`` (coverage 98.8% of lines and 98.6% of
+branches, mutants 29 of 30 and 16 of 20, with mutant 93 surviving) and, in
+the CI rehearsal, on ``44e1b8f``, whose case ``short_last_unit`` catches
+mutant 93 (29 of 30 and 17 of 20). The survivors left are mutants 3, 90,
+94 and 97, of the same kinds as those of release 1.3.

@@ -27,13 +27,17 @@ the figures below, measured on `deciding_19`, are those of the release.
 `signoff run --release` on `041aa9f` with a copy of it (run `release_21`)
 gave SIGNOFF PASS with the release bars.
 `signoff/pending` is empty.
+The head holds RTL repairs of four faults of release 1.3, whose layout is
+not yet signed off (see Repairs after release 1.3). Release 1.3's commit
+`041aa9f` still builds the signed-off layout, and the figures below are
+release 1.3's.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
 run `deciding_14`) and 1.2 (commit `b8d80f4`, run `deciding_17`) stay as
 they were declared, and each is built by `make signoff` on its own commit.
 
-The RTL is frozen, with the register file that release 1.2 patched in.
-Synthesis keeps every RTL register apart and named, so the netlist has
-51,391 cells. The outline, fixed at 46% starting utilization, is:
+Synthesis keeps every RTL register apart and named, so release 1.3's
+netlist has 51,391 cells (51,579 with the repairs, run `deciding_22`). The
+outline, fixed at 46% starting utilization, is:
 
 | figure | value |
 |---|---|
@@ -74,6 +78,51 @@ estimates.
 | scan flush, every chain | no bit lost | 6,900 bits on 8 chains |
 | four-state reset simulation | no control output unknown | none unknown |
 | hand-off views (`make views`) | every check, LEF as release 1.2's | 28 of 28, LEF equal |
+
+## Repairs after release 1.3
+
+The head repairs four faults of release 1.3's RTL. The repaired RTL needs
+a new layout from synthesis on, with the outline, pins, floorplan, spare
+groups, clock plan and constraints of release 1.3, and that layout is not
+yet signed off. `runs/rtl_repairs.rst` records the faults, the repairs,
+their bench tests and the layout run.
+
+- The front end passes every beat to the parser at once. Only the prefix
+  flags of the last two bytes of a beat wait for the next beat, and only
+  while those bytes could start a prefix, so an end code in bytes 1 to 6 of
+  the final beat, with the rest sent with `s_axis_tkeep` low, releases the
+  last section. Before, such a stream hung with `BUSY` set.
+- The core copies an image of `FORMAT` and `GEOMETRY` that has no reset and
+  follows the registers only while they accept writes, so `presetn` at a
+  pair start gives no pair or a pair on the written configuration, never one
+  on the reset values.
+- The `BUSY` synchronizer and the `ENABLE` history have no reset, so through
+  `presetn` a running pair keeps `FORMAT` and `GEOMETRY` locked and
+  `STATUS.BUSY` at 1.
+- The core side of the event handshake is reset by `presetn` alone, through
+  `u_event_reset_sync`, at the same time as the `pclk` side. A core reset no
+  longer changes a count that `pclk` is adding, and events counted before
+  it are still reported. An assertion in the register file checks this in
+  every simulation.
+
+The bench gained the tests `stream_close`, `reset_pair_start`,
+`reset_writes`, `reset_event` and the case `short_last_unit`, each of which
+fails on release 1.3's RTL or on a mutant that survived the first mutation
+run. The layout run also exposed a fault of the clock tree stage, which now
+finds the leaf buffers of a generated clock whose name holds escaped
+brackets. No ECO script is used: the ECO of release 1.2 stays in
+`eco/error_clear` and runs at commit `b8d80f4`.
+
+Run `deciding_22` ran `make signoff` on `b960b21` in a fresh checkout with
+an empty build folder. It routed the block with no router violation and
+with setup +0.275 ns at ss and hold +0.039 ns at ff on the extracted
+database, but the detailed route of its first eco round ended with 4,088
+violations, most of them shorts on met3, to which the round lifts the
+guides of 289 nets. So `make signoff` on the head is not known to
+pass, and the views, the own checks and `signoff run --release` were not
+run on a layout of the repaired RTL. The bench, coverage and mutation checks
+pass on the head's RTL (the CI rehearsal on `44e1b8f`: coverage 98.8% of
+lines and 98.6% of branches, mutants 29 of 30 and 17 of 20).
 
 ## Release 1.3
 
@@ -226,7 +275,9 @@ check, the start-cell check of a gate-level change and the spare report on
 the placed database, each on a clean copy and on copies with planted
 faults, which it must find (`make test-connectivity`, `make
 test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
-of `.ci/run` with an empty HOME took 441 s on commit `2ca5a94`, 449 s on
+of `.ci/run` with an empty HOME took 1,221 s on commit `44e1b8f`, beside
+a layout run, with the longer bench of the repairs; it took 441 s on commit
+`2ca5a94`, 449 s on
 `7627e55`, beside a deciding run, and 585 s on `e722da9`; earlier ones took
 246 to 554 s.
 
@@ -287,7 +338,7 @@ The design is one level, so there is no flat timing across a hierarchy.
 | `tests/` | model self-tests, generated test cases, check fault tests |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `eco/` | query and check procedures for gate-level changes |
+| `eco/` | query and check procedures for gate-level changes; `eco/error_clear` holds release 1.2's ECO, which runs at `b8d80f4` |
 | `scripts/` | the project's own checks and pictures |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, design review |
