@@ -611,7 +611,14 @@ global_route -end_incremental -congestion_report_file $reports/${target_stage}_c
 # removed only after the incremental global route, which otherwise spent
 # more than ten minutes in maze routing on the dirty nets.
 set bin 20000
-proc clear_wires_over {block boxes bin} {
+# Only wires on li1 and met1, and vias down to them, can meet a changed cell.
+# In run deciding_22 every wire over a changed cell was cleared, met3 and met4
+# included, which sent 352 nets to the router again, 289 of them long ones
+# on lifted guides, and the round's route stopped at 4,088 violations.
+# An empty layer list clears wires on every layer.
+set cell_layers {li1 met1}
+
+proc clear_wires_over {block boxes bin {layers {}}} {
     set bins {}
     foreach box $boxes {
         for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
@@ -633,6 +640,13 @@ proc clear_wires_over {block boxes bin} {
         while {!$covers && [$paths getNextPath $path]} {
             while {!$covers && [$paths getNextShape $pshape]} {
                 set shape [odb::dbWirePathShape_shape_get $pshape]
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL"} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [$via getBottomLayer]
+                }
+                if {[llength $layers] && [$layer getName] ni $layers} continue
                 for {set x [expr {[$shape xMin] / $bin}]} {!$covers && $x <= [$shape xMax] / $bin} {incr x} {
                     for {set y [expr {[$shape yMin] / $bin}]} {!$covers && $y <= [$shape yMax] / $bin} {incr y} {
                         if {![dict exists $bins $x,$y]} continue
@@ -672,7 +686,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set crossing [clear_wires_over $block $changed $bin]
+set crossing [clear_wires_over $block $changed $bin $cell_layers]
 puts "eco: [llength $changed] cells new, resized or moved, [expr {$rerouted + $crossing}] nets to route again ($crossing crossing them)"
 
 # The nets of the pins that stood within the slew margin or over it on the
