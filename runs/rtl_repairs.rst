@@ -13,7 +13,8 @@ has a bench test that fails on ``37a7c90``. The repaired RTL needs a new
 layout from synthesis on, with the outline, pins, floorplan, spare groups,
 clock tree plan and constraints of release 1.3. Its first layout run,
 ``deciding_22``, routed the block cleanly, but the first eco round did not
-converge (section 4), so the repaired design is not yet signed off.
+converge, before or after a fix to it (section 4), so the repaired design
+is not yet signed off.
 
 1. Faults and repairs
 =====================
@@ -176,6 +177,26 @@ pins), so the number of lifted nets is the first suspect. The cause was not trac
 after detailed routing meets setup and hold and has no router violation,
 but it still has the 60 slew and capacitance misses that the eco round
 exists to repair.
+
+The round cleared every wire whose shapes overlapped a changed cell, on
+any layer. Commit ``02d090e`` clears only wires on li1 and met1 and vias
+down to them, since only those can meet a cell. ``deciding_22`` was then
+resumed on ``02d090e`` in the same build folder, from the eco round on (the
+stages before it have the same inputs). The round now routed 93 nets again
+in place of 352 and lifted the guides of 124 nets in place of 289, but its
+route again stopped on the same two ``RESET_B`` pins and then stayed at
+2,207 violations (1,580 of them met3 shorts). Of these, 1,283 lie between
+y = 1,100 and 1,200 um, at the top edge of the north macro row
+(1,166.90 um) and below the notch (1,274.59 um), which points at the guides
+lifted across that edge rather than at the cleared wires alone.
+
+A trial in a copy of that build folder (``eco_try3``, not committed) also
+kept the long nets that only cross a changed cell on their own guides, and
+lifted 86 nets. Its route stopped on the same two pins and then stayed at
+1,730 violations. Lifting alone does not explain the misses, and the cause
+is still open. The next steps are the pin access of the two ``RESET_B``
+pins, which every attempt met first, and the routes along the north macro
+row's top edge.
 
 5. Not run
 ==========

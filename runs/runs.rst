@@ -569,12 +569,12 @@ Table 1. Runs
      - passed; coverage 98.8% and 98.6%, mutants 29 of 30 and 16 of 20 (mutant 93 survived, caught on ``44e1b8f``)
    * - ``deciding_22``
      - ``b960b21``, empty build folder, fresh checkout
-     - first eco round, whose detailed route did not converge
+     - first eco round, whose detailed route did not converge, on ``b960b21`` and resumed on ``02d090e``
      - +0.275
      - 0
      - +0.039
      - 0
-     - 0 after detailed route, 4,088 in the eco round
+     - 0 after detailed route; 4,088 in the eco round, 2,207 after the fix of ``02d090e``
      - 51,579 cells; figures from the extraction after detailed route; no verdict
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,

@@ -117,12 +117,14 @@ Run `deciding_22` ran `make signoff` on `b960b21` in a fresh checkout with
 an empty build folder. It routed the block with no router violation and
 with setup +0.275 ns at ss and hold +0.039 ns at ff on the extracted
 database, but the detailed route of its first eco round ended with 4,088
-violations, most of them shorts on met3, to which the round lifts the
-guides of 289 nets. So `make signoff` on the head is not known to
-pass, and the views, the own checks and `signoff run --release` were not
-run on a layout of the repaired RTL. The bench, coverage and mutation checks
-pass on the head's RTL (the CI rehearsal on `44e1b8f`: coverage 98.8% of
-lines and 98.6% of branches, mutants 29 of 30 and 17 of 20).
+violations, most of them shorts on met3. Resumed from the eco round on
+`02d090e`, which clears fewer wires around changed cells, the round still
+stopped at 2,207 violations, most of them along the top edge of the north
+macro row. So `make signoff` on the head is not known to pass, and the
+views, the own checks and `signoff run --release` were not run on a layout
+of the repaired RTL. The bench, coverage and mutation checks pass on the
+head's RTL (the CI rehearsal on `44e1b8f`: coverage 98.8% of lines and
+98.6% of branches, mutants 29 of 30 and 17 of 20).
 
 ## Release 1.3
 
