@@ -185,12 +185,17 @@ module register_file (
     logic [3:0] enable_history;
     logic       enable_next;
     logic       config_locked;
+    logic       image_frozen;
 
     always_ff @(posedge pclk) begin
         enable_history <= {enable_history[2:0], enable_next};
     end
 
-    assign config_locked = enable | busy_synced | (|enable_history);
+    // Writes are refused while a pair can start or runs. The image below is
+    // frozen only while the core can copy it, that is while ENABLE or its
+    // history is set.
+    assign image_frozen  = enable | (|enable_history);
+    assign config_locked = image_frozen | busy_synced;
 
     // ==== Abort detection ====================================================
 
@@ -228,10 +233,12 @@ module register_file (
     // ==== Configuration for the core =========================================
 
     // The core copies this image of FORMAT and GEOMETRY at a pair start. It
-    // has no reset and follows the registers only while the lock is open, so
-    // presetn at a pair start cannot change it under the core's copy.
+    // has no reset and follows the registers whenever the core cannot copy
+    // it, so presetn at a pair start cannot change it under the core's copy,
+    // and presetn while a pair runs brings the reset values into it before
+    // the next ENABLE.
     always_ff @(posedge pclk) begin
-        if (!config_locked) begin
+        if (!image_frozen) begin
             config_bayer      <= format_bayer;
             config_interlaced <= format_interlaced;
             config_tiles      <= geometry_tiles;
