@@ -119,9 +119,16 @@ foreach pin [get_pins -hierarchical */CLK] {
 
 # A dout1 pin drives at most 27.56 fF, which a wire to a capture register
 # 150 um away already exceeds. Each long read-data net gets a buffer at its
-# pin, outside the macro halo, so the pin drives only the buffer input.
+# pin, outside the macro halo, so the pin drives only the buffer input. A
+# short net whose route detours round the macro can break the limit too, so
+# a pin that the extraction finds over a limit is buffered whatever its reach.
 set read_buffer sky130_fd_sc_hd__buf_4
 set read_reach  60.0
+set read_misses {}
+foreach {line name} [regexp -all -line -inline {^(\S+/dout1\[\d+\])\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical_log] {
+    dict set read_misses $name 1
+}
+puts "eco: dout1 pins over a limit: [llength [dict keys $read_misses]]"
 set read_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -137,7 +144,7 @@ foreach inst [$block getInsts] {
             lassign [$load getAvgXY] found load_x load_y
             set far [expr {max($far, (abs($load_x - $pin_x) + abs($load_y - $pin_y)) / 1000.0)}]
         }
-        if {$far < $read_reach} continue
+        if {$far < $read_reach && ![dict exists $read_misses "[$inst getName]/[[$iterm getMTerm] getName]"]} continue
 
         # Out of the nearest macro edge, past the halo
         set x [expr {$pin_x / 1000.0}]
