@@ -51,9 +51,10 @@ Table 1. Plan review
      - serious
      - The core copies the configuration when a pair starts and uses only
        the copy. It copies an image of the registers that has no reset and
-       follows them only while they accept writes, so ``presetn`` at a pair
-       start cannot change it under the copy. The specification states what
-       ``presetn`` does to a running pair.
+       is frozen only while ``ENABLE`` or its four-cycle history is set, so
+       ``presetn`` at a pair start cannot change it under the copy, and a
+       pair started after ``presetn`` in mid-pair runs on the reset values.
+       The specification states what ``presetn`` does to a running pair.
      - bench run ``reset_apb``: output equals the model for the
        configuration copied at the pair's start, and ``presetn`` swept
        across the first three ``clk_core`` edges after an ``ENABLE`` write

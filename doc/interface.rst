@@ -187,7 +187,11 @@ prepass and level-1 pass on one line buffer     the prepass waits until the
 APB write to ``FORMAT`` or ``GEOMETRY`` while   refused with ``apb_pslverr``;
 the core uses it                                the core's copy is unchanged
 APB write of ``ENABLE`` = 1 while a pair runs   the new pair waits until the
-                                                running pair ends or aborts
+                                                running pair ends or aborts,
+                                                and runs on ``FORMAT`` and
+                                                ``GEOMETRY`` as they read when
+                                                ``ENABLE`` was written, after
+                                                ``presetn`` too
 APB write of ``ENABLE`` = 0 while a pair runs   the pair finishes; no new pair
                                                 starts unless resynchronization
                                                 opens one

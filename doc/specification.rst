@@ -537,8 +537,9 @@ Every crossing is one of the following:
   core side is reset only by ``presetn``, at the same time as the ``pclk``
   side, so it never changes while ``pclk`` adds it;
 - the register file's image of ``FORMAT`` and ``GEOMETRY`` (section 8.3),
-  which is static while the core can copy it, and is copied by the core only
-  while its synchronized enable is high and no pair is in progress.
+  which is frozen while ``ENABLE`` or its four-cycle history is set, and is
+  copied by the core only while its synchronized enable is high and no pair
+  is in progress, which lies inside that window.
 
 Each crossing is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of at most 10 ns with ``set_false_path -hold``.
@@ -559,13 +560,17 @@ finish or abort, and always comes with the configuration that was written
 before it.
 
 The core copies an image of the registers that the register file keeps in
-``pclk``. The image has no reset and follows the registers only while they
-accept writes. ``presetn`` clears ``ENABLE`` and returns the registers to
+``pclk``. The image has no reset. It is frozen while ``ENABLE`` or its
+four-cycle history is set, and follows the registers at every other
+``pclk`` edge. ``presetn`` clears ``ENABLE`` and returns the registers to
 their reset values, but the core may start a pair on the enable for up to
 three ``clk_core`` edges after that, and then copies the image, which still
-holds the written configuration. The ``BUSY`` synchronizer and the four-cycle
-history of ``ENABLE`` also have no reset, so the lock and ``STATUS.BUSY``
-keep showing a pair that runs on through ``presetn``.
+holds the written configuration. A ``presetn`` while a pair runs brings the
+reset values into the image once the history has run out, so an ``ENABLE``
+written later starts the next pair on the configuration that the registers
+hold then. The ``BUSY`` synchronizer and the four-cycle history of
+``ENABLE`` also have no reset, so the lock and ``STATUS.BUSY`` keep showing
+a pair that runs on through ``presetn``.
 
 Resets
 ------
@@ -600,10 +605,11 @@ reset           effect
                 the pair in progress is aborted and ``ABORT`` is set.
 ``presetn``     Resets the registers to their reset values, which clears
                 ``ENABLE``. A running pair finishes on its copied
-                configuration, and ``ENABLE`` starts no new pair. ``BUSY``,
-                the configuration lock and the core's image of ``FORMAT``
-                and ``GEOMETRY`` keep their state (section 8.3). Events from
-                the core during the reset are lost.
+                configuration, and ``ENABLE`` starts no new pair. ``BUSY``
+                and the configuration lock keep their state, and the core's
+                image of ``FORMAT`` and ``GEOMETRY`` takes the reset values
+                once the ``ENABLE`` history has run out (section 8.3).
+                Events from the core during the reset are lost.
 ==============  ============================================================
 
 No port accepts a transfer while the logic behind it is in reset:

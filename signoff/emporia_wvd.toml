@@ -157,7 +157,7 @@ reason = "a domain's released reset reaches another domain only through that dom
 [[crossing]]
 scheme = "qualified"
 from   = ["config_bayer_reg", "config_interlaced_reg", "config_tiles[*]_reg", "config_rows[*]_reg"]
-reason = "the register file's image of FORMAT and GEOMETRY has no reset and follows the registers only while they accept writes, so it is static while ENABLE, BUSY or the four-cycle ENABLE history is set, presetn included, and the core copies it only while the synchronized ENABLE is high and no pair runs"
+reason = "the register file's image of FORMAT and GEOMETRY has no reset and is frozen while ENABLE or the four-cycle ENABLE history is set, presetn included, and the core copies it only while the synchronized ENABLE is high and no pair runs, which lies inside that window"
 
 [[crossing]]
 scheme = "qualified"
