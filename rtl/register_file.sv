@@ -234,11 +234,17 @@ module register_file (
 
     // The core copies this image of FORMAT and GEOMETRY at a pair start. It
     // has no reset and follows the registers whenever the core cannot copy
-    // it, so presetn at a pair start cannot change it under the core's copy,
-    // and presetn while a pair runs brings the reset values into it before
-    // the next ENABLE.
+    // it, so presetn at a pair start cannot change it under the core's copy.
+    // The write that sets ENABLE loads it as well, because presetn can reset
+    // the registers within the history of an earlier ENABLE. That write ends
+    // two pclk cycles or more after presetn falls, when the core has already
+    // seen ENABLE low and cannot copy.
+    logic enable_set;
+
+    assign enable_set = enable_next & ~enable;
+
     always_ff @(posedge pclk) begin
-        if (!image_frozen) begin
+        if (!image_frozen || enable_set) begin
             config_bayer      <= format_bayer;
             config_interlaced <= format_interlaced;
             config_tiles      <= geometry_tiles;
