@@ -50,10 +50,11 @@ Table 1. Plan review
        reads changing multi-bit values.
      - serious
      - The core copies the configuration when a pair starts and uses only
-       the copy. It copies an image of the registers that has no reset and
-       is frozen only while ``ENABLE`` or its four-cycle history is set, so
-       ``presetn`` at a pair start cannot change it under the copy, and a
-       pair started after ``presetn`` in mid-pair runs on the reset values.
+       the copy. It copies an image of the registers that has no reset, is
+       frozen while ``ENABLE`` or its four-cycle history is set and is
+       loaded by the write that sets ``ENABLE``, so ``presetn`` at a pair
+       start cannot change it under the copy, and a pair that an ``ENABLE``
+       after ``presetn`` starts runs on the registers as they read then.
        The specification states what ``presetn`` does to a running pair.
      - bench run ``reset_apb``: output equals the model for the
        configuration copied at the pair's start, and ``presetn`` swept

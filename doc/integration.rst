@@ -505,10 +505,9 @@ do not have the repairs. For the chip, the changes are these:
 - ``presetn`` no longer resets the core's image of ``FORMAT`` and
   ``GEOMETRY``, the ``BUSY`` synchronizer or the ``ENABLE`` history. A pair
   that runs through ``presetn`` keeps ``STATUS.BUSY`` at 1 and the
-  configuration registers locked until it ends. The image takes the reset
-  values once the ``ENABLE`` history has run out, so an ``ENABLE`` written
-  while that pair runs starts the next pair on the configuration that the
-  registers show.
+  configuration registers locked until it ends. An ``ENABLE`` written while
+  that pair runs starts the next pair on the configuration that the
+  registers show, the reset values.
 - The core side of the event handshake takes ``presetn`` through its own
   ``reset_sync`` of ``clk_core`` (``u_event_reset_sync``) and ignores
   ``rst_core_n``, so events that the core counted before a core reset still

@@ -537,9 +537,9 @@ Every crossing is one of the following:
   core side is reset only by ``presetn``, at the same time as the ``pclk``
   side, so it never changes while ``pclk`` adds it;
 - the register file's image of ``FORMAT`` and ``GEOMETRY`` (section 8.3),
-  which is frozen while ``ENABLE`` or its four-cycle history is set, and is
-  copied by the core only while its synchronized enable is high and no pair
-  is in progress, which lies inside that window.
+  which changes only while ``ENABLE`` and its four-cycle history are clear
+  or at the write that sets ``ENABLE``, and is copied by the core only while
+  its synchronized enable is high and no pair is in progress.
 
 Each crossing is bounded in the constraints by ``set_max_delay
 -ignore_clock_latency`` of at most 10 ns with ``set_false_path -hold``.
@@ -561,14 +561,15 @@ before it.
 
 The core copies an image of the registers that the register file keeps in
 ``pclk``. The image has no reset. It is frozen while ``ENABLE`` or its
-four-cycle history is set, and follows the registers at every other
-``pclk`` edge. ``presetn`` clears ``ENABLE`` and returns the registers to
-their reset values, but the core may start a pair on the enable for up to
-three ``clk_core`` edges after that, and then copies the image, which still
-holds the written configuration. A ``presetn`` while a pair runs brings the
-reset values into the image once the history has run out, so an ``ENABLE``
-written later starts the next pair on the configuration that the registers
-hold then. The ``BUSY`` synchronizer and the four-cycle history of
+four-cycle history is set, follows the registers at every other ``pclk``
+edge, and is loaded from them by the write that sets ``ENABLE``.
+``presetn`` clears ``ENABLE`` and returns the registers to their reset
+values, but the core may start a pair on the enable for up to three
+``clk_core`` edges after that, and then copies the image, which still holds
+the written configuration. A write that sets ``ENABLE`` again ends at least
+two ``pclk`` cycles after ``presetn`` falls, when the core no longer sees
+the old enable, and the pair that it starts runs on the configuration that
+the registers hold at that write. The ``BUSY`` synchronizer and the four-cycle history of
 ``ENABLE`` also have no reset, so the lock and ``STATUS.BUSY`` keep showing
 a pair that runs on through ``presetn``.
 
@@ -606,9 +607,9 @@ reset           effect
 ``presetn``     Resets the registers to their reset values, which clears
                 ``ENABLE``. A running pair finishes on its copied
                 configuration, and ``ENABLE`` starts no new pair. ``BUSY``
-                and the configuration lock keep their state, and the core's
-                image of ``FORMAT`` and ``GEOMETRY`` takes the reset values
-                once the ``ENABLE`` history has run out (section 8.3).
+                and the configuration lock keep their state. The next
+                write that sets ``ENABLE`` starts a pair on the reset values
+                or on what was written after the reset (section 8.3).
                 Events from the core during the reset are lost.
 ==============  ============================================================
 

@@ -157,7 +157,7 @@ reason = "a domain's released reset reaches another domain only through that dom
 [[crossing]]
 scheme = "qualified"
 from   = ["config_bayer_reg", "config_interlaced_reg", "config_tiles[*]_reg", "config_rows[*]_reg"]
-reason = "the register file's image of FORMAT and GEOMETRY has no reset and is frozen while ENABLE or the four-cycle ENABLE history is set, presetn included, and the core copies it only while the synchronized ENABLE is high and no pair runs, which lies inside that window"
+reason = "the register file's image of FORMAT and GEOMETRY has no reset and changes only while ENABLE and its four-cycle history are clear, or at the write that sets ENABLE, which ends two pclk cycles or more after presetn clears ENABLE; the core copies it only while the synchronized ENABLE is high and no pair runs, so never while it changes"
 
 [[crossing]]
 scheme = "qualified"

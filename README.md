@@ -93,11 +93,11 @@ their bench tests and the layout runs.
   the final beat, with the rest sent with `s_axis_tkeep` low, releases the
   last section. Before, such a stream hung with `BUSY` set.
 - The core copies an image of `FORMAT` and `GEOMETRY` that has no reset and
-  is frozen only while `ENABLE` or its four-cycle history is set, so
-  `presetn` at a pair start gives no pair or a pair on the written
-  configuration, never one on the reset values. After `presetn` in mid-pair
-  the image takes the reset values, so an `ENABLE` written while that pair
-  runs starts the next pair on the configuration that the registers show.
+  is frozen only while `ENABLE` or its four-cycle history is set, and the
+  write that sets `ENABLE` loads it. `presetn` at a pair start gives no pair
+  or a pair on the written configuration, never one on the reset values, and
+  after `presetn` in mid-pair an `ENABLE` written while that pair runs starts
+  the next pair on the configuration that the registers show.
 - The `BUSY` synchronizer and the `ENABLE` history have no reset, so through
   `presetn` a running pair keeps `FORMAT` and `GEOMETRY` locked and
   `STATUS.BUSY` at 1.
