@@ -72,6 +72,29 @@ reported. An assertion in the register file checks at every ``pclk`` edge
 that a count being taken equals its value at the previous edge. Synthesis
 removes assertions (``chformal -remove``).
 
+1.5 Configuration image after presetn in mid-pair
+--------------------------------------------------
+
+With the repair of section 1.2 the image followed the registers only while
+the configuration lock was open, and the lock holds ``BUSY``. After
+``presetn`` in mid-pair the registers took their reset values while
+``BUSY`` kept the image on the configuration from before the reset, and an
+``ENABLE`` written while that pair ran closed the lock again, so the next
+pair ran on a format and geometry that no register held. The first TH
+descriptor of that pair read 0x0004000000C00000 instead of
+0x0001000000000000.
+
+Commit ``1c1d54a`` freezes the image only while ``ENABLE`` or its
+four-cycle history is set. While ``BUSY`` alone is set, writes are refused
+and only ``presetn`` moves the registers. The bench then found one case
+left: with ``ENABLE`` set before a ``presetn`` of one ``pclk`` cycle, an
+``ENABLE`` written as the first access after the release lands while the
+history still holds the old enable, and the image stays frozen. Commit
+``b262a35`` also loads the image at the write that sets ``ENABLE``. That
+write ends at least two ``pclk`` cycles (50 ns) after ``presetn`` falls,
+and the core sees the cleared ``ENABLE`` within three ``clk_core`` edges
+(37 ns), so it cannot copy the image while the write changes it.
+
 2. Bench tests
 ==============
 

@@ -612,6 +612,24 @@ Table 1. Runs
      - 0
      - 0 after each eco round
      - 51,579 cells; groute.odb and droute.odb equal to deciding_22's; SIGNOFF FAIL (26 groups pass): crossings (stale name, mended in ``6c7e011``), one SRAM output over its capacitance limit, record (figures of release 1.3)
+   * - ``eco_e4``
+     - ``cfa8c7a`` at eight threads (not committed), on ``deciding_23``'s ``eco_1.odb``
+     - second eco round, ``dout1`` pins over a limit buffered
+     - -
+     - -
+     - -
+     - -
+     - 0, and 0 after antenna repair
+     - trial; ``u_ob1.u_sram/dout1[6]`` drives 0.01 pF through a ``buf_4``, no slew or capacitance miss at ss
+   * - ``deciding_24``
+     - ``1c1d54a``, empty build folder, fresh checkout
+     - stopped in global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped for the image load at the ``ENABLE`` write (``b262a35``)
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
