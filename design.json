@@ -78,7 +78,7 @@
             "+test=reset_core,reset_event",
             "+test=reset_mem",
             "+test=reset_phases +seed=6",
-            "+test=reset_apb,reset_pair_start,reset_writes",
+            "+test=reset_apb,reset_pair_start,reset_writes,reset_next_pair",
             "+test=registers,error_clear"
         ],
         "seconds": 20

@@ -502,6 +502,10 @@ module emporia_wvd_tb;
                      apb_pready, apb_reset_edges));
   end
 
+  // A presetn pulse can fall and rise between two pclk edges
+  always @(negedge presetn)
+    apb_reset_edges = 0;
+
   // One process drives every transfer, so that each call site stays small.
   // It drives at the falling edge and samples at the completing rising edge.
   // A queued read follows a transfer back to back, with no idle cycle. A
@@ -2060,6 +2064,131 @@ module emporia_wvd_tb;
   endtask
 
   // =========================================================================
+  // presetn before the next pair
+  // =========================================================================
+
+  // presetn falls while a Bayer interlaced pair is held at an output beat, and
+  // ENABLE is written again before that pair ends. The next pair must run on
+  // the reset FORMAT and GEOMETRY. Its first TH descriptor shows the format,
+  // and reset_geometry_start gives its header error and its tile 1 output only
+  // with ROWS above 8 and TILES above 1.
+  //
+  // A cycles value of 0 gives a presetn pulse between two pclk edges. With
+  // enable_first, the ENABLE write is the first access after the release, so
+  // it ends while the lock of the ENABLE set before the reset still holds.
+  task automatic next_pair_round(int stop_beat, int cycles, bit enable_kept, bit enable_first);
+    string  where;
+    longint reset_edge;
+    int     write_edges;
+
+    reset_domains();
+    load_case("bayer_interlaced_strip");
+    irq_mask = PAIR_DONE;
+    configure_case();
+    scoreboard_start(1);
+    source_start(1);
+    apb_write(CONTROL, 32'h1);
+    apb_wait(STATUS, 32'h1, 32'h1, 20, "BUSY after ENABLE");
+    if (!enable_kept)
+      apb_write(CONTROL, 32'h0);
+    stall_output(stop_beat);
+    if (cycles == 0)
+      where = "presetn between two pclk edges";
+    else if (cycles == 1)
+      where = "presetn over one pclk edge";
+    else
+      where = $sformatf("presetn over %0d pclk edges", cycles);
+    where = $sformatf("%s at beat %0d of %0d, ENABLE %0s", where, received, expected_length,
+                      enable_kept ? "set" : "cleared");
+    if (enable_first)
+      where = {where, " and written first"};
+    $display("next pair: %s", where);
+
+    // Reset
+    @(posedge pclk);
+    #3.3;
+    presetn    = 1'b0;
+    reset_edge = pclk_edges;
+    if (cycles > 0) begin
+      repeat (cycles) @(negedge pclk);
+      #1;
+    end
+    apb_release = 1'b1;
+
+    // ENABLE as the first access
+    if (enable_first) begin
+      apb_write(CONTROL, 32'h1);
+      write_edges = int'(pclk_edges - reset_edge);
+      $display("next pair: ENABLE written at pclk edge %0d after presetn fell, %0d wait states",
+               write_edges, apb_waits);
+      if (write_edges > 4)
+        fail($sformatf("%s: the ENABLE write ended at pclk edge %0d, after the lock had run out",
+                       where, write_edges));
+    end
+
+    // Registers after the reset
+    apb_check(FORMAT,   32'h0,          {"FORMAT after ", where});
+    apb_check(GEOMETRY, GEOMETRY_RESET, {"GEOMETRY after ", where});
+    apb_check(STATUS,   32'h1,          {"BUSY after ", where});
+    apb_write_refused(FORMAT,   case_format());
+    apb_write_refused(GEOMETRY, case_geometry());
+    if (!enable_first)
+      apb_write(CONTROL, 32'h1);
+    apb_check(CONTROL, 32'h1, {"ENABLE after ", where});
+
+    // Running pair ends on its own copy
+    release_output();
+    apb_wait(PAIR_COUNT, 32'hFFFF, 32'h1, 100, "the running pair to end");
+    wait_output(expected_length, 100);
+    for (int waited = 0; source_accepted < case_input_beats && waited < 20; waited++)
+      #1000;
+    if (descriptors_seen != case_descriptors || lasts_seen != case_lasts)
+      fail($sformatf("case %s: %0d descriptors and %0d tlast beats, expected %0d and %0d",
+                     case_name, descriptors_seen, lasts_seen, case_descriptors, case_lasts));
+    if (source_accepted != case_input_beats)
+      fail($sformatf("case %s: %0d input beats accepted, expected %0d", case_name,
+                     source_accepted, case_input_beats));
+    apb_check(IRQ_STATUS, PAIR_DONE, "IRQ_STATUS after the running pair");
+    apb_check(STATUS,     32'h1,     "BUSY with the next pair started");
+    source_active = 1'b0;
+    read_counters();
+
+    // Next pair at the reset configuration
+    load_case("reset_geometry_start");
+    if (case_format() !== 32'h0 || case_geometry() !== GEOMETRY_RESET)
+      fail({"case ", case_name, " is not at the reset values of FORMAT and GEOMETRY"});
+    scoreboard_start(1);
+    source_start(1);
+    wait_output(expected_length, 60);
+    #3000;
+    if (descriptors_seen != case_descriptors || lasts_seen != case_lasts)
+      fail($sformatf("case %s: %0d descriptors and %0d tlast beats, expected %0d and %0d",
+                     case_name, descriptors_seen, lasts_seen, case_descriptors, case_lasts));
+    if (source_accepted != case_input_beats)
+      fail($sformatf("case %s: %0d input beats accepted, expected %0d", case_name,
+                     source_accepted, case_input_beats));
+    check_counter(PAIR_COUNT,    base_pairs,    case_pairs,       "PAIR_COUNT");
+    check_counter(SECTION_COUNT, base_sections, case_sections,    "SECTION_COUNT");
+    check_counter(ERROR_COUNT,   base_errors,   case_error_count, "ERROR_COUNT");
+    apb_check(IRQ_STATUS, case_irq_status(), "IRQ_STATUS with the next pair open");
+    apb_check(STATUS,     32'h1,             "BUSY with the next pair open");
+    source_active = 1'b0;
+    $display("next pair: %0d beats of %s checked", received, case_name);
+
+    // ENABLE is cleared so that the core reset which aborts this pair starts
+    // no other one.
+    apb_write(CONTROL, 32'h0);
+  endtask
+
+  task automatic test_reset_next_pair();
+    next_pair_round(700,  1, 1'b1, 1'b0);
+    next_pair_round(1500, 8, 1'b0, 1'b0);
+    next_pair_round(300,  1, 1'b1, 1'b1);
+    next_pair_round(1100, 0, 1'b1, 1'b1);
+    reset_domains();
+  endtask
+
+  // =========================================================================
   // Core reset at an event arrival
   // =========================================================================
 
@@ -2251,6 +2380,8 @@ module emporia_wvd_tb;
         test_reset_pair_start();
       "reset_writes":
         test_reset_writes();
+      "reset_next_pair":
+        test_reset_next_pair();
       "reset_event":
         test_reset_event();
       "registers":

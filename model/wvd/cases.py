@@ -41,6 +41,8 @@ class Case:
     seed: int = 1
     stuffing: int = 0
     partial_tkeep: bool = False
+    sent_sections: int = 0
+    sent_strips: int = 0
     damage: list = field(default_factory=list)
 
     @property
@@ -185,10 +187,11 @@ def build(case):
     packets = []
     for pair in range(case.pairs):
         frames = frame_pair(case.seed * 1000 + pair, config.rows, config.width, case.content)
+        limits = {"limit": case.sent_sections or None, "strips": case.sent_strips or None}
         if case.quantizer:
-            sections = encode_pair(frames, config, quantizers=[case.quantizer] * 10)
+            sections = encode_pair(frames, config, quantizers=[case.quantizer] * 10, **limits)
         else:
-            sections = encode_pair(frames, config, ratio=case.ratio)
+            sections = encode_pair(frames, config, ratio=case.ratio, **limits)
         entries = [entry for entry in case.damage if entry.get("pair", 0) == pair]
         items = apply_damage(sections, entries, rng)
         packets.append(serialize(items, rng, case.stuffing))

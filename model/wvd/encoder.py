@@ -88,13 +88,15 @@ def pad_rows(picture, strips):
     return np.vstack([picture, extra])
 
 
-def encode_pair(frames, config, ratio=5.0, quantizers=None):
+def encode_pair(frames, config, ratio=5.0, quantizers=None, limit=None, strips=None):
     """Encode one frame pair or interlaced frame.
 
     `frames[f][c]` is the picture of frame (or field) f and channel c, with
     config.rows rows and config.width columns of 12-bit samples. Sections are
     returned in stream order. With `quantizers` given, every section uses them
-    and rate control is off.
+    and rate control is off. With `limit` given, encoding stops after that
+    many sections, and with `strips` given, each tile stops after that many
+    strips.
     """
     target_bytes = SECTION_SAMPLE_BITS / 8 / ratio if ratio else None
     pictures = {}
@@ -109,7 +111,7 @@ def encode_pair(frames, config, ratio=5.0, quantizers=None):
     for channel in (0, 1):
         for tile in range(config.tiles):
             history = {0: {}, 1: {}}
-            for strip in range(config.strips):
+            for strip in range(min(strips or config.strips, config.strips)):
                 for band in (0, 1):
                     columns = slice(240 * tile, 240 * tile + 240)
                     picture = pictures[channel, band][8 * strip:8 * strip + 8, columns]
@@ -120,4 +122,6 @@ def encode_pair(frames, config, ratio=5.0, quantizers=None):
                     else:
                         chosen, units = choose_quantizers(bands, target_bytes)
                     sections.append(Section(channel, band, tile, strip, chosen, units))
+                    if len(sections) == limit:
+                        return sections
     return sections
