@@ -569,7 +569,9 @@ values, but the core may start a pair on the enable for up to three
 the written configuration. A write that sets ``ENABLE`` again ends at least
 two ``pclk`` cycles after ``presetn`` falls, when the core no longer sees
 the old enable, and the pair that it starts runs on the configuration that
-the registers hold at that write. The ``BUSY`` synchronizer and the four-cycle history of
+the registers hold at that write. This needs three ``clk_core`` edges
+within two ``pclk`` cycles, which 81 MHz and 40 MHz give with 13 ns to
+spare. The ``BUSY`` synchronizer and the four-cycle history of
 ``ENABLE`` also have no reset, so the lock and ``STATUS.BUSY`` keep showing
 a pair that runs on through ``presetn``.
 

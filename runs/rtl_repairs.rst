@@ -126,11 +126,29 @@ Table 1. Bench tests of the repairs
        ``STATUS``, while a pair runs
      - 32 of 32 rounds accept the write and read ``BUSY`` 0
      - every round refused, ``BUSY`` 1
+   * - ``reset_next_pair`` (``reset_apb,...``)
+     - ``presetn`` while a Bayer interlaced pair is held, then ``ENABLE``
+       before it ends; four rounds (``presetn`` over one edge, eight edges
+       or between two edges, ``ENABLE`` kept, cleared or written first after
+       the release); next pair compared with the model at the reset
+       configuration
+     - fails in round 1 on ``66fa932``, and in round 3 (``ENABLE`` as the
+       first access after one edge of ``presetn``) on ``1c1d54a``
+     - passes on ``b262a35``
    * - ``reset_event`` (``reset_core,reset_event``)
      - ``rst_core_n`` 3 ns before the ``pclk`` edge that ends an error's
        arrival cycle
      - the assertion stops the run in round 1
      - passes; the reset falls in the arrival cycle in round 1 of 3
+
+The columns give the outcome on the release 1.3 RTL and on the repair,
+except for ``reset_next_pair``, which was run on the commits named in its
+row. Its next pair shows a stale format in its first TH descriptor, a stale
+``ROWS`` by a missing header error and a stale ``TILES`` by a time-out. A
+stale ``TILES`` of 2 or more would not be seen. No test covers ``presetn``
+in the pair-start window followed by ``ENABLE`` as the first access, and
+the load at the ``ENABLE`` write rests on the clock ratio of section 1.5,
+which the bench does not vary in these rounds.
 
 A zero-delay simulation shows the lost count only as an addition of 0, so
 ``reset_event`` rests on the assertion, and the bench can check through APB
