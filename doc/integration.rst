@@ -493,7 +493,7 @@ within its port budget.
 Repairs after release 1.3
 =========================
 
-The RTL after release 1.3 repairs four of its faults and needs a new layout
+The RTL after release 1.3 repairs five of its faults and needs a new layout
 from synthesis on, with the outline, pins, floorplan, spare groups, clock
 plan and port budgets of release 1.3. That layout is not yet signed off, so
 these notes give no views or figures for it, and the views of release 1.3

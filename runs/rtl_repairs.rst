@@ -6,10 +6,11 @@
 Run record: RTL repairs after release 1.3
 ==============================================
 
-Four faults of the release 1.3 RTL (commit ``37a7c90``) are repaired in
+Five faults of the release 1.3 RTL (commit ``37a7c90``) are repaired in
 ``rtl/stream_front_end.sv``, ``rtl/register_file.sv`` and
-``rtl/emporia_wvd.sv``, in commits ``d75eeb6`` and ``b960b21``. Each fault
-has a bench test that fails on ``37a7c90``. The repaired RTL needs a new
+``rtl/emporia_wvd.sv``, in commits ``d75eeb6``, ``b960b21``, ``1c1d54a``
+and ``b262a35``. Each fault has a bench test that fails on the RTL before
+its repair. The repaired RTL needs a new
 layout from synthesis on, with the outline, pins, floorplan, spare groups,
 clock tree plan and constraints of release 1.3. Its first layout run,
 ``deciding_22``, routed the block cleanly, but the first eco round did not

@@ -27,7 +27,7 @@ the figures below, measured on `deciding_19`, are those of the release.
 `signoff run --release` on `041aa9f` with a copy of it (run `release_21`)
 gave SIGNOFF PASS with the release bars.
 `signoff/pending` is empty.
-The head holds RTL repairs of four faults of release 1.3, whose layout is
+The head holds RTL repairs of five faults of release 1.3, whose layout is
 not yet signed off (see Repairs after release 1.3). Release 1.3's commit
 `041aa9f` still builds the signed-off layout, and the figures below are
 release 1.3's.
@@ -81,7 +81,7 @@ estimates.
 
 ## Repairs after release 1.3
 
-The head repairs four faults of release 1.3's RTL. The repaired RTL needs
+The head repairs five faults of release 1.3's RTL. The repaired RTL needs
 a new layout from synthesis on, with the outline, pins, floorplan, spare
 groups, clock plan and constraints of release 1.3, and that layout is not
 yet signed off. `runs/rtl_repairs.rst` records the faults, the repairs,
@@ -108,9 +108,9 @@ their bench tests and the layout runs.
   every simulation.
 
 The bench gained the tests `stream_close`, `reset_pair_start`,
-`reset_writes`, `reset_event` and the case `short_last_unit`, each of which
-fails on release 1.3's RTL or on a mutant that survived the first mutation
-run. The layout run also exposed a fault of the clock tree stage, which now
+`reset_writes`, `reset_event` and `reset_next_pair` and the case
+`short_last_unit`, each of which fails on the RTL before its repair or on a
+mutant that survived the first mutation run. The layout run also exposed a fault of the clock tree stage, which now
 finds the leaf buffers of a generated clock whose name holds escaped
 brackets. No ECO script is used: the ECO of release 1.2 stays in
 `eco/error_clear` and runs at commit `b8d80f4`.
