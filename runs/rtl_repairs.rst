@@ -350,10 +350,21 @@ figures recorded for release 1.3 and found 865 excepted endpoints against
 791; the figures of a new layout are recorded only by a release run after
 it signs off. The resumed ``make signoff`` took 3 h 6 min of wall time.
 
-A trial (``eco_e3``, not committed) runs the second round on
-``deciding_23``'s ``eco_1.odb`` with read-data buffering also applied to a
-``dout1`` pin over its limit on the extraction; its route reached no violation and it was still in antenna repair when
-this record was written.
+Each eco round now also buffers a ``dout1`` pin that the extraction finds
+over a slew or capacitance limit, whatever the distance to its loads
+(commit ``cfa8c7a``). A trial (``eco_e4``, not committed, eight threads in
+place of twelve) ran the second round with it on ``deciding_23``'s
+``eco_1.odb``. The round found the one pin, placed a ``buf_4`` 14 um above
+it, and routed to no violation, also after antenna repair::
+
+    eco: dout1 pins over a limit: 1
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+On the extraction of its ``eco.odb`` the pin drives 0.01 pF, and
+``report_check_types -max_slew -max_capacitance -violators`` at ss lists
+no pin. The earlier trial ``eco_e3`` of the same change ended with the
+session before its round finished.
 
 5. Not run
 ==========
