@@ -366,14 +366,91 @@ On the extraction of its ``eco.odb`` the pin drives 0.01 pF, and
 no pin. The earlier trial ``eco_e3`` of the same change ended with the
 session before its round finished.
 
+Run ``deciding_24`` started on ``1c1d54a`` and was stopped in global
+route for the second image repair (``b262a35``). Run ``deciding_25`` ran
+``make droute`` on ``b262a35`` in a fresh checkout with an empty build
+folder from 07:39, then ``make gds`` in the same build folder on
+``5e1c231``, which changes only documents, and then ``make own-checks``,
+``make views`` and ``signoff run --record`` on ``1f7fce5``, whose new bench
+test changes ``design.json``. That made synthesis run again, and its
+netlist was the same, so no later stage ran again. The flow reached GDS at
+11:18, in 3 h 39 min. Table 5 gives its figures.
+
+Table 5. Run ``deciding_25``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - figure
+     - value
+   * - detailed route
+     - router violations
+     - 0
+   * - first eco round
+     - changes, router violations, run time
+     - three clock buffers made ``buf_16``, one SRAM read-data net buffered,
+       eleven drivers of slew misses larger, 60 cells in all; 113 nets
+       lifted; 0 after the route and after antenna repair (186 diodes);
+       56 min
+   * - extraction after the first round
+     - slew and capacitance misses, pins within the slew margin
+     - 1 (``u_bb0.u_sram/addr1[6]``, 0.75 ns at ss), 34
+   * - second eco round
+     - changes, router violations, run time
+     - three cells changed, 16 nets lifted; 0 after the route and after
+       antenna repair (57 diodes); 60 min
+   * - final database (flow's own report)
+     - setup and hold at ss and ff, slew misses
+     - setup +0.425 ns (ss), hold +0.148 ns (ff); one slew miss,
+       ``u_bb3.u_sram/addr0[4]`` at 0.75 ns against 0.75 ns at ss
+   * - own checks
+     - floorplan, clock targets, SRAM paths, four-state, scan flush, spares
+     - all passed: 9 of 9 (utilization 47.87%), SRAM offset -0.906 ns at
+       ss, 6,885 bits on 8 chains, 12 of 12
+   * - views
+     - ``make views``, ``make test-views-check``
+     - 28 of 28 checks, 8 of 8 planted faults found
+
+The slew misses lie on SRAM address nets that a single ``buf_16`` drives
+over about 860 to 1,040 um. ``u_bb3.u_sram/addr0[4]`` is driven from
+(1,767, 1,100) um and its pin lies near (2,539, 1,013) um, and
+``u_bb0.u_sram/addr1[6]`` is driven from (1,770, 973) um to a pin at
+(1,003, 1,099) um. The eco rounds make such a driver larger and route its
+net again on met3 and met4, but a ``buf_16`` is the largest size, and each
+round routes the whole block again, so a net that the first round brought
+under the limit can come back over it in the second. Such a net needs a
+second repeater on its way, which neither round places. Sign-off reads
+the same miss::
+
+    FAIL  electrical   17 of 19 items passed, 2442 s
+            fail slew/func/ss_100C_1v60: 1 pins over; worst u_bb3.u_sram/addr0[4] 0.7541 ns (at most 0.75)
+
+Forty-four minutes into the sign-off run, 15 groups had passed
+(``design``, ``size``, ``structure``, ``equiv``, ``crossings``,
+``antenna``, ``placement``, ``bench``, ``coverage``, ``grid``,
+``parasitics``, ``slack``, ``corners``, ``power`` and ``routing``) and
+``electrical`` had failed. ``drc``, ``lvs``, ``gatesim``, ``ir``,
+``clocks``, ``mutants``, ``record`` and the rest had not reported when
+this record was written. Figure 1 shows the
+logic gathered west of the macro rows, far from the eastern SRAMs.
+
+.. figure:: rtl_repairs_deciding_25.png
+
+   Figure 1. Run ``deciding_25``, final database: cell density, macros and
+   the 71 spare groups (magenta), drawn by ``scripts/layout_picture.py``.
+
 5. Not run
 ==========
 
-The project's own checks ran beside sign-off in ``deciding_23`` (see
-section 4). ``make views`` and ``signoff run --release`` were not run, since
-the layout is not signed off. The bench, coverage and mutation checks ran on the
-repaired RTL: on ``b960b21`` (coverage 98.8% of lines and 98.6% of
-branches, mutants 29 of 30 and 16 of 20, with mutant 93 surviving) and, in
-the CI rehearsal, on ``44e1b8f``, whose case ``short_last_unit`` catches
-mutant 93 (29 of 30 and 17 of 20). The survivors left are mutants 3, 90,
+``signoff run --release`` was not run, since the layout is not signed off.
+The sign-off run of ``deciding_25`` had not ended when this record was
+written (section 4 gives the groups that had reported). The bench,
+coverage and mutation checks ran on the repaired RTL: on ``b960b21``
+(coverage 98.8% of lines and 98.6% of branches, mutants 29 of 30 and 16 of
+20, with mutant 93 surviving), in the CI rehearsal on ``44e1b8f``, whose
+case ``short_last_unit`` catches mutant 93 (29 of 30 and 17 of 20), and in
+the CI rehearsal on ``2a0d716`` with ``reset_next_pair`` (the same
+figures). The survivors left are mutants 3, 90,
 94 and 97, of the same kinds as those of release 1.3.

@@ -630,6 +630,24 @@ Table 1. Runs
      - -
      - -
      - stopped for the image load at the ``ENABLE`` write (``b262a35``)
+   * - ``ci36``
+     - ``2a0d716``, clean clone, empty HOME
+     - ``.ci/run``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - passed in 1,762 s beside ``deciding_25``'s eco rounds; coverage 98.8% and 98.6%, mutants 29 of 30 and 17 of 20
+   * - ``deciding_25``
+     - ``b262a35``, empty build folder, fresh checkout, to detailed route; ``5e1c231`` to GDS; ``1f7fce5`` for checks, views and sign-off
+     - sign-off ``--record``
+     - +0.425
+     - 0
+     - +0.148
+     - 0
+     - 0 after detailed route and each eco round
+     - figures from the flow's report on the final database; one slew miss (``u_bb3.u_sram/addr0[4]``, 0.75 ns at ss); own checks and views passed; sign-off not ended when recorded: 15 groups passed, electrical failed on that pin (0.7541 ns at ss)
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

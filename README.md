@@ -124,30 +124,38 @@ lifted the route stalled at 1,295. The eco round now lifts a guide only
 where the upper layer has room and routes the whole block again from its
 guides (`59356cc`), and stops on any router violation left.
 
-Run `deciding_23` ran `make signoff` on `7359400` in a fresh checkout with
-an empty build folder, with `groute.odb` and `droute.odb` equal by MD5 to
-`deciding_22`'s, and was resumed on `59356cc` from the eco rounds on. Both
-rounds routed to no violation, the project's own checks passed, and
-sign-off passed 26 groups, `drc` and `lvs` among them, with setup
-+0.264 ns at ss and hold +0.111 ns at ff. It failed in three:
+Run `deciding_23` (commits `7359400` and `59356cc`) routed both eco
+rounds to no violation and passed 26 sign-off groups, `drc` and `lvs`
+among them, but failed `crossings` on a stale name (removed in `6c7e011`),
+`electrical` on `u_ob1.u_sram/dout1[6]` at 67.13 fF against 27.56 fF, whose
+route detoured round the macro, and `record`. Each eco round now buffers a
+`dout1` pin that the extraction finds over a limit, whatever the distance
+to its loads (`cfa8c7a`). A trial of that round on `deciding_23`'s
+database left the pin at 0.01 pF with no slew or capacitance miss.
 
-- `crossings` failed on a stale name in the reset entry of
-  `signoff/emporia_wvd.toml`. Commit `6c7e011` removes it, and
-  `signoff run --only crossings` with it on the same build passed.
-- `electrical` failed on one pin: `u_ob1.u_sram/dout1[6]` drives 67.13 fF
-  at ss against its limit of 27.56 fF, over a route that detours 108 um
-  along the macro's top edge and carries eleven antenna diodes. The eco
-  rounds do not repair an SRAM output over its capacitance limit whose load
-  is near, so this miss stays open.
-- `record` compares with release 1.3's recorded figures, and 865 excepted
-  endpoints differ from its 791. The figures of a new layout are recorded
-  by `signoff run --release --record` once it signs off.
+Run `deciding_25` built the head's RTL (`b262a35`) from an empty build
+folder in a fresh checkout to GDS in 3 h 39 min, and ran the own checks,
+`make views` and `signoff run --record` on `1f7fce5`, which changes only
+documents and the bench. Detailed routing and both eco rounds ended with no
+router violation. The flow's own report on the final database gives setup
++0.425 ns at ss and hold +0.148 ns at ff, and one slew miss:
+`u_bb3.u_sram/addr0[4]` at 0.75 ns against its 0.75 ns limit at ss. That
+net runs about 860 um from a `buf_16`, and the eco rounds place no second
+repeater on such a net, so the miss is expected to fail `electrical`. Every
+own check passed (utilization 47.87%, SRAM offset -0.906 ns at ss, scan
+flush of 6,885 bits), `make views` passed its 28 checks and `make
+test-views-check` found its 8 planted faults. When this README was
+written, 44 minutes into the sign-off run, 15 groups had passed (`slack`,
+`corners`, `routing`, `antenna`, `crossings`, `bench` and `coverage` among
+them) and `electrical` had failed on that pin, at 0.7541 ns at ss in both
+modes. `drc`, `lvs`, `gatesim`, `ir`, `clocks`, `mutants` and `record` had
+not reported.
 
-So the repaired RTL has no signed-off layout yet, and the views and
-`signoff run --release` were not run on it. `runs/rtl_repairs.rst` gives
-the figures. The bench, coverage and mutation checks pass on the head's
-RTL (the CI rehearsal on `44e1b8f`: coverage 98.8% of lines and 98.6% of
-branches, mutants 29 of 30 and 17 of 20).
+So the repaired RTL has no signed-off layout yet, and `signoff run
+--release` was not run on it. `runs/rtl_repairs.rst` gives the figures and
+a picture of the layout. The bench, coverage and mutation checks pass on
+the head's RTL (the CI rehearsal on `2a0d716`: coverage 98.8% of lines and
+98.6% of branches, mutants 29 of 30 and 17 of 20).
 
 ## Release 1.3
 
@@ -300,7 +308,8 @@ check, the start-cell check of a gate-level change and the spare report on
 the placed database, each on a clean copy and on copies with planted
 faults, which it must find (`make test-connectivity`, `make
 test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
-of `.ci/run` with an empty HOME took 1,221 s on commit `44e1b8f`, beside
+of `.ci/run` with an empty HOME took 1,762 s on commit `2a0d716`, beside
+the eco rounds of a layout run, and 1,221 s on commit `44e1b8f`, beside
 a layout run, with the longer bench of the repairs; it took 441 s on commit
 `2ca5a94`, 449 s on
 `7627e55`, beside a deciding run, and 585 s on `e722da9`; earlier ones took
