@@ -164,6 +164,51 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ==== SRAM input repeaters ===================================================
+
+# The address, data and control nets into the SRAMs run from the logic west
+# of the macro rows to the eastern macros over 800 to 1,100 um. On the final
+# database of run deciding_25, 127 of the 456 SRAM input pins lay more than
+# 600 um from their driver, and their extracted slews at ss reached 0.60 to
+# 0.75 ns behind buf_12 and buf_16 drivers. Each round routes the whole block
+# again, so such a net moves by some tens of ps from round to round:
+# u_bb0.u_sram/addr1[6] was over the limit after the first round, and
+# u_bb3.u_sram/addr0[4] (872 um from its buf_16, 0.754 ns) after the second.
+# No driver size helps there. A pin farther than the reach from its driver,
+# or at more than the trigger slew on the extraction, gets a buf_16 repeater
+# half-way between the driver and the pin, which drives the pin and the
+# other loads nearer the pin than the repeater (the pin's antenna diodes
+# among them). The repeater is built in the database, as the clock leaf
+# copies are; the half-way repeaters of 07a4689, put in by insert_buffer
+# with a list of load pins, left two repeater inputs undriven in run
+# deciding_12.
+set repeater_cell    sky130_fd_sc_hd__buf_16
+set repeater_reach   400.0
+set repeater_trigger 0.6
+set far_inputs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[string match clk* [$mterm getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set reach [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]
+        set pin [reported_pin "[$inst getName]/[$mterm getName]"]
+        if {[llength $pin] != 1} { error "SRAM input [$inst getName]/[$mterm getName] not found by the timer" }
+        set slew [get_property $pin slew_max]
+        if {$reach > $repeater_reach || $slew > $repeater_trigger} {
+            lappend far_inputs [list $inst $iterm $reach $slew]
+        }
+    }
+}
+puts "eco: [llength $far_inputs] SRAM input pins farther than $repeater_reach um from their driver or over $repeater_trigger ns"
+
 # ==== SRAM offset =============================================================
 
 # The tree's trim aims at the placement estimate. Routing of the current
@@ -237,9 +282,10 @@ lassign [latest_core_pin] insertion latest_pin
 set electrical_misses [regexp -all {VIOLATED} $electrical_log]
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold_worst  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns, latest core flop %.3f ns" \
-          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] $setup_worst $hold_worst $offset_error $insertion]
+puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, %d far SRAM inputs, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns, latest core flop %.3f ns" \
+          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] [llength $far_inputs] $setup_worst $hold_worst $offset_error $insertion]
 if {$electrical_misses == 0 && $margin_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
+    && [llength $far_inputs] == 0
     && $insertion <= $insertion_target
     && $setup_worst >= 0.0 && $hold_worst >= 0.0 && abs($offset_error) <= $offset_window} {
     puts "eco: nothing to repair"
@@ -448,6 +494,63 @@ foreach entry $read_nets {
         -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 puts "eco: [llength $read_nets] SRAM read-data nets buffered at the pin"
+
+# ==== SRAM input repeaters placed ============================================
+
+# A point inside a macro or its halo moves out past the nearest edge
+proc outside_macros {block x y} {
+    global macro_halo
+    set offset [expr {int(($macro_halo + 2.0) * 1000)}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x < [$box xMin] - $offset || $x > [$box xMax] + $offset
+            || $y < [$box yMin] - $offset || $y > [$box yMax] + $offset} continue
+        set choices [list \
+            [expr {$x - [$box xMin] + $offset}] [list [expr {[$box xMin] - $offset}] $y] \
+            [expr {[$box xMax] + $offset - $x}] [list [expr {[$box xMax] + $offset}] $y] \
+            [expr {$y - [$box yMin] + $offset}] [list $x [expr {[$box yMin] - $offset}]] \
+            [expr {[$box yMax] + $offset - $y}] [list $x [expr {[$box yMax] + $offset}]]]
+        set best 1e12
+        foreach {distance point} $choices {
+            if {$distance < $best} { set best $distance; lassign $point x y }
+        }
+    }
+    list $x $y
+}
+set repeater_master [[ord::get_db] findMaster $repeater_cell]
+set repeaters 0
+foreach entry $far_inputs {
+    lassign $entry inst iterm reach slew
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    # A pin that an earlier repeater of this round has taken over is left
+    if {[string match sram_repeater_${target_stage}_* [[$driver getInst] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [outside_macros $block [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]] x y
+    set name sram_repeater_${target_stage}_[incr repeaters]
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    [$repeater findITerm A] connect $net
+    set repeated_net [odb::dbNet_create $block ${name}_net]
+    $repeated_net setSigType SIGNAL
+    [$repeater findITerm X] connect $repeated_net
+    set moved 0
+    foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT" || [$load getInst] eq $repeater} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $pin_x) + abs($load_y - $pin_y) >= abs($load_x - $x) + abs($load_y - $y)} continue
+        $load disconnect
+        $load connect $repeated_net
+        incr moved
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "eco: %s for %s/%s (%.1f um from %s, %.3f ns), %d loads, at (%.1f, %.1f) um" $name \
+              [$inst getName] [[$iterm getMTerm] getName] $reach [[$driver getInst] getName] $slew $moved \
+              [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+puts "eco: $repeaters repeaters put half-way on SRAM input nets"
 
 # ==== Repair ==================================================================
 
