@@ -412,6 +412,10 @@ Table 5. Run ``deciding_25``
    * - views
      - ``make views``, ``make test-views-check``
      - 28 of 28 checks, 8 of 8 planted faults found
+   * - sign-off (``signoff run --record -j 8``)
+     - verdict, groups, run time
+     - SIGNOFF FAIL: 27 groups passed, ``electrical`` failed on
+       ``u_bb3.u_sram/addr0[4]`` (0.7541 ns at ss in both modes); 1 h 4 min
 
 The slew misses lie on SRAM address nets that a single ``buf_16`` drives
 over about 860 to 1,040 um. ``u_bb3.u_sram/addr0[4]`` is driven from
@@ -427,13 +431,13 @@ the same miss::
     FAIL  electrical   17 of 19 items passed, 2442 s
             fail slew/func/ss_100C_1v60: 1 pins over; worst u_bb3.u_sram/addr0[4] 0.7541 ns (at most 0.75)
 
-Forty-four minutes into the sign-off run, 15 groups had passed
-(``design``, ``size``, ``structure``, ``equiv``, ``crossings``,
-``antenna``, ``placement``, ``bench``, ``coverage``, ``grid``,
-``parasitics``, ``slack``, ``corners``, ``power`` and ``routing``) and
-``electrical`` had failed. ``drc``, ``lvs``, ``gatesim``, ``ir``,
-``clocks``, ``mutants``, ``record`` and the rest had not reported when
-this record was written. Figure 1 shows the
+The sign-off run took 1 h 4 min at eight cores. Every other group passed:
+27 in all (``drc``, ``lvs``, ``gatesim``, ``ir``, ``clocks``, ``mutants``
+and ``rtl`` among them), with ``lock``, ``frozen``, ``rebuilt``,
+``levels`` and ``faults`` not applicable and ``record`` writing the run's
+figures without comparing them. The verdict was SIGNOFF FAIL on
+``electrical`` alone. The figures that it wrote to ``runs/signoff.csv``
+are not committed, since the layout did not sign off. Figure 1 shows the
 logic gathered west of the macro rows, far from the eastern SRAMs.
 
 .. figure:: rtl_repairs_deciding_25.png
@@ -445,8 +449,7 @@ logic gathered west of the macro rows, far from the eastern SRAMs.
 ==========
 
 ``signoff run --release`` was not run, since the layout is not signed off.
-The sign-off run of ``deciding_25`` had not ended when this record was
-written (section 4 gives the groups that had reported). The bench,
+The bench,
 coverage and mutation checks ran on the repaired RTL: on ``b960b21``
 (coverage 98.8% of lines and 98.6% of branches, mutants 29 of 30 and 16 of
 20, with mutant 93 surviving), in the CI rehearsal on ``44e1b8f``, whose

@@ -647,7 +647,7 @@ Table 1. Runs
      - +0.148
      - 0
      - 0 after detailed route and each eco round
-     - figures from the flow's report on the final database; one slew miss (``u_bb3.u_sram/addr0[4]``, 0.75 ns at ss); own checks and views passed; sign-off not ended when recorded: 15 groups passed, electrical failed on that pin (0.7541 ns at ss)
+     - figures from the flow's report on the final database; one slew miss (``u_bb3.u_sram/addr0[4]``, 0.75 ns at ss); own checks and views passed; SIGNOFF FAIL: 27 groups passed, electrical failed on that pin (0.7541 ns at ss)
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

@@ -140,16 +140,14 @@ documents and the bench. Detailed routing and both eco rounds ended with no
 router violation. The flow's own report on the final database gives setup
 +0.425 ns at ss and hold +0.148 ns at ff, and one slew miss:
 `u_bb3.u_sram/addr0[4]` at 0.75 ns against its 0.75 ns limit at ss. That
-net runs about 860 um from a `buf_16`, and the eco rounds place no second
-repeater on such a net, so the miss is expected to fail `electrical`. Every
+net runs about 860 um from a `buf_16`, and the eco rounds of that run
+placed no second repeater on such a net; they now do (`b4e40ef`). Every
 own check passed (utilization 47.87%, SRAM offset -0.906 ns at ss, scan
 flush of 6,885 bits), `make views` passed its 28 checks and `make
-test-views-check` found its 8 planted faults. When this README was
-written, 44 minutes into the sign-off run, 15 groups had passed (`slack`,
-`corners`, `routing`, `antenna`, `crossings`, `bench` and `coverage` among
-them) and `electrical` had failed on that pin, at 0.7541 ns at ss in both
-modes. `drc`, `lvs`, `gatesim`, `ir`, `clocks`, `mutants` and `record` had
-not reported.
+test-views-check` found its 8 planted faults. The sign-off run
+passed 27 groups (`drc`, `lvs`, `gatesim`, `ir`, `clocks` and `mutants`
+among them) and failed `electrical` alone, on that pin, at 0.7541 ns at ss
+in both modes.
 
 So the repaired RTL has no signed-off layout yet, and `signoff run
 --release` was not run on it. `runs/rtl_repairs.rst` gives the figures and
@@ -344,7 +342,9 @@ routing, the eco stage runs two repair rounds, each on a fresh extraction at
 ss, tt and ff. A round swaps clock buffers for `buf_16` on the latest core
 flop's clock path while that makes it earlier, trims the SRAM group's clock
 offset, splits slow clock leaves, buffers long SRAM read-data nets at the
-pin, repairs design (the first round only), makes the driver of a pin
+pin, puts a `buf_16` repeater half-way on each SRAM input net whose pin
+lies more than 400 um from its driver or above 0.6 ns at ss, repairs
+design (the first round only), makes the driver of a pin
 within 10% of the slew limit or over it one size larger, repairs setup and
 hold, and judges the nets that it made on their global routes. It moves
 the guides of the nets of those slew pins and of long changed nets to met3
