@@ -178,10 +178,13 @@ foreach inst [$block getInsts] {
 # or at more than the trigger slew on the extraction, gets a buf_16 repeater
 # half-way between the driver and the pin, which drives the pin and the
 # other loads nearer the pin than the repeater (the pin's antenna diodes
-# among them). The repeater is built in the database, as the clock leaf
-# copies are; the half-way repeaters of 07a4689, put in by insert_buffer
-# with a list of load pins, left two repeater inputs undriven in run
-# deciding_12.
+# among them). A pin that a repeater of this kind already drives, from this
+# round or the one before, gets no second one: half of a 1,100 um net still
+# lies beyond the reach, and the later steps size its repeater on the
+# extracted wires instead. The repeater is built in the database, as the
+# clock leaf copies are; the half-way repeaters of 07a4689, put in by
+# insert_buffer with a list of load pins, left two repeater inputs undriven
+# in run deciding_12.
 set repeater_cell    sky130_fd_sc_hd__buf_16
 set repeater_reach   400.0
 set repeater_trigger 0.6
@@ -195,7 +198,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [string match sram_repeater_* [[$driver getInst] getName]]} continue
         lassign [$iterm getAvgXY] found pin_x pin_y
         lassign [$driver getAvgXY] found driver_x driver_y
         set reach [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / 1000.0}]
@@ -207,7 +210,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [llength $far_inputs] SRAM input pins farther than $repeater_reach um from their driver or over $repeater_trigger ns"
+puts "eco: [llength $far_inputs] SRAM input pins without a repeater farther than $repeater_reach um from their driver or over $repeater_trigger ns"
 
 # ==== SRAM offset =============================================================
 
@@ -525,7 +528,7 @@ foreach entry $far_inputs {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     # A pin that an earlier repeater of this round has taken over is left
-    if {[string match sram_repeater_${target_stage}_* [[$driver getInst] getName]]} continue
+    if {[string match sram_repeater_* [[$driver getInst] getName]]} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [outside_macros $block [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]] x y
