@@ -12,10 +12,9 @@ Five faults of the release 1.3 RTL (commit ``37a7c90``) are repaired in
 and ``b262a35``. Each fault has a bench test that fails on the RTL before
 its repair. The repaired RTL needs a new
 layout from synthesis on, with the outline, pins, floorplan, spare groups,
-clock tree plan and constraints of release 1.3. Its first layout run,
-``deciding_22``, routed the block cleanly, but the first eco round did not
-converge, before or after a fix to it (section 4), so the repaired design
-is not yet signed off.
+clock tree plan and constraints of release 1.3. Run ``deciding_26``
+laid it out and signed it off (SIGNOFF PASS) after three changes to the eco
+rounds that earlier runs called for (section 4).
 
 1. Faults and repairs
 =====================
@@ -445,12 +444,118 @@ logic gathered west of the macro rows, far from the eastern SRAMs.
    Figure 1. Run ``deciding_25``, final database: cell density, macros and
    the 71 spare groups (magenta), drawn by ``scripts/layout_picture.py``.
 
+SRAM input repeaters and run deciding_26
+----------------------------------------
+
+On ``deciding_25``'s final database, 127 of the 456 SRAM input pins lay
+more than 600 um from their drivers, and the slowest stood at 0.60 to
+0.75 ns at ss behind ``buf_12`` and ``buf_16`` drivers, so each full
+reroute of an eco round could push one of them over the limit. Each eco
+round now puts a ``buf_16`` half-way between the driver and each SRAM
+input pin that lies more than 400 um from its driver or above 0.6 ns on the
+extraction, unless a repeater of this kind already drives the pin
+(``b4e40ef``, with the test for an existing repeater stated in
+``7045b34``). The repeater drives the pin and the loads nearer the pin than
+itself, the pin's antenna diodes among them, and is built in the database
+as the clock leaf copies are. A point inside a macro or its halo moves out
+past the nearest edge.
+
+Run ``deciding_26`` ran ``make gds`` on ``b4e40ef`` in a fresh checkout
+with a copy of ``deciding_25``'s build folder. The stages from synthesis to
+detailed route have the same inputs, so only the two eco rounds, their
+extractions, the finish stage and the GDS ran again, from 14:42 to 17:13
+(2 h 31 min). The own checks, ``make views``, ``make test-views-check`` and
+``signoff run --record -j 8`` then ran on the same checkout, with run
+``deciding_27`` beside them from 16:27. Table 6 gives the figures.
+
+Table 6. Run ``deciding_26``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stage
+     - figure
+     - value
+   * - first eco round
+     - changes, router violations, run time
+     - 204 SRAM input repeaters, three clock buffers made ``buf_16``, one
+       SRAM read-data net buffered, one new-net driver made larger; 236
+       cells new, resized or moved; 48 nets of slew pins lifted; 0 router
+       violations after the route and after each of three antenna repairs,
+       with two antenna nets (``bb_write_data[12]`` and
+       ``bb_write_data[27]``, met1 side-area ratio) left to the second
+       round; 76 min
+   * - extraction after the first round
+     - slew and capacitance misses, pins within the slew margin
+     - 0, 29; setup +0.421 ns, hold +0.148 ns
+   * - second eco round
+     - changes, router violations, run time
+     - no repeater (the 128 pins still beyond 400 um all lie behind a
+       first-round repeater), two ``buf_4`` drivers made ``buf_6``, four
+       nets lifted; 0 after the route, 0 antenna nets; 67 min, beside
+       ``deciding_27``
+   * - final database (flow's own report)
+     - setup and hold at ss and ff, slew and capacitance misses
+     - setup +0.429 ns (ss), hold +0.148 ns (ff); none
+   * - own checks
+     - floorplan, clock targets, SRAM paths, four-state, scan flush, spares
+     - all passed: 9 of 9 (utilization 47.97%); insertion 3.365 / 1.928 /
+       1.273 ns and SRAM offset -0.916 / -0.514 / -0.344 ns at ss / tt /
+       ff, core skew 0.401 ns and SRAM skew 0.324 ns at ss, hold buffers
+       1.0% of cell area; SRAM paths +3.061 ns into the macros at ss and
+       +0.461 ns at ff (estimates); no control output unknown; 6,885 bits
+       on 8 chains; 12 of 12
+   * - views
+     - ``make views``, ``make test-views-check``
+     - 28 of 28 checks, LEF equal to ``deciding_25``'s byte for byte; 8 of
+       8 planted faults found
+   * - sign-off (``signoff run --record -j 8``)
+     - verdict, groups, run time
+     - SIGNOFF PASS: 28 groups passed, ``lock``, ``frozen``, ``rebuilt``,
+       ``levels``, ``faults`` and ``record`` not applicable (``record``
+       wrote the figures); 1 h 31 min
+
+Sign-off's worst slew is now 0.5501 ns at ss, at
+``u_ob1.u_sram/addr1[7]``, against 0.7541 ns in ``deciding_25``::
+
+    PASS  electrical   19 of 19 items passed, 2842 s
+    PASS  drc          3 of 3 items passed, 5422 s
+    SIGNOFF PASS emporia_wvd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures are setup +0.429 ns at ss and hold +0.150 ns at ff,
+power 103.28 mW (an estimate), IR drop 0.79% on VPWR and 0.74% on VGND
+(estimates), and 873 excepted endpoints of 57,209; ``runs/signoff.csv``
+holds them. Figure 2 shows the final database; the repeaters stand in a row
+above the upper macro row.
+
+.. figure:: rtl_repairs_deciding_26.png
+
+   Figure 2. Run ``deciding_26``, final database: cell density, macros and
+   the 71 spare groups (magenta), drawn by ``scripts/layout_picture.py``.
+
+Commit ``7045b34`` changes only the SRAM input repeater step's test for an
+existing repeater, which now names every such repeater, and its comment.
+In ``b4e40ef`` the test named the repeaters of the current round, but in
+the second round its pattern ``sram_repeater_eco_*`` also matched the first
+round's ``sram_repeater_eco_1_*``, so both versions select the same pins.
+Run ``deciding_27`` ran ``make eco`` on ``7045b34`` in a fresh checkout
+with a copy of ``deciding_25``'s build folder: its ``eco_1.odb`` is equal
+by MD5 to ``deciding_26``'s (``0aa37f5e``). Its second round, from that database, ended at 18:51 with an ``eco.odb`` equal by MD5 to ``deciding_26``'s (``822a0d84``).
+
 5. Not run
 ==========
 
-``signoff run --release`` was not run, since the layout is not signed off.
-The bench,
-coverage and mutation checks ran on the repaired RTL: on ``b960b21``
+``signoff run --release`` was not run on ``deciding_26``'s signed-off
+layout. It needs the figures of a ``--record`` run committed first (they
+are, in ``13feac5``), and then a run of its own as long as the sign-off
+run, 1 h 31 min here, which did not fit before this record was written. So
+no release after 1.3 is declared. The second eco round of ``deciding_27``
+is a check that ``7045b34`` rebuilds ``deciding_26``'s layout, not a
+sign-off of its own. The bench,
+coverage and mutation checks ran on the repaired RTL: in ``deciding_26``'s
+sign-off (coverage 98.8% of lines and 98.6% of branches, mutants 29 of 30
+and 17 of 20), on ``b960b21``
 (coverage 98.8% of lines and 98.6% of branches, mutants 29 of 30 and 16 of
 20, with mutant 93 surviving), in the CI rehearsal on ``44e1b8f``, whose
 case ``short_last_unit`` catches mutant 93 (29 of 30 and 17 of 20), and in

@@ -648,6 +648,24 @@ Table 1. Runs
      - 0
      - 0 after detailed route and each eco round
      - figures from the flow's report on the final database; one slew miss (``u_bb3.u_sram/addr0[4]``, 0.75 ns at ss); own checks and views passed; SIGNOFF FAIL: 27 groups passed, electrical failed on that pin (0.7541 ns at ss)
+   * - ``deciding_26``
+     - ``b4e40ef``, fresh checkout, build folder copied from ``deciding_25`` (synthesis to detailed route kept)
+     - sign-off ``--record``
+     - +0.429
+     - 0
+     - +0.150
+     - 0
+     - 0 after each eco round; sign-off drc clean
+     - 51,374 synthesized cells, 653,572 um2 of cells; 204 SRAM input repeaters in the first eco round; worst slew 0.5501 ns at ss; own checks and views passed; SIGNOFF PASS (28 groups), figures recorded in ``13feac5``
+   * - ``deciding_27``
+     - ``7045b34``, fresh checkout, build folder copied from ``deciding_25``
+     - second eco round (``make eco``)
+     - -
+     - -
+     - -
+     - -
+     - 0 after the first eco round
+     - rebuild check: ``eco_1.odb`` equal by MD5 to ``deciding_26``'s; ``eco.odb`` equal by MD5 to ``deciding_26``'s as well
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

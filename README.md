@@ -27,10 +27,11 @@ the figures below, measured on `deciding_19`, are those of the release.
 `signoff run --release` on `041aa9f` with a copy of it (run `release_21`)
 gave SIGNOFF PASS with the release bars.
 `signoff/pending` is empty.
-The head holds RTL repairs of five faults of release 1.3, whose layout is
-not yet signed off (see Repairs after release 1.3). Release 1.3's commit
-`041aa9f` still builds the signed-off layout, and the figures below are
-release 1.3's.
+The head holds RTL repairs of five faults of release 1.3. Their layout,
+run `deciding_26`, gave SIGNOFF PASS with 28 groups and passed every own
+check (see Repairs after release 1.3), but `signoff run --release` has not
+yet been run on it, so it is not a declared release. Release 1.3's commit
+`041aa9f` still builds release 1.3's layout.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
 run `deciding_14`) and 1.2 (commit `b8d80f4`, run `deciding_17`) stay as
 they were declared, and each is built by `make signoff` on its own commit.
@@ -46,45 +47,46 @@ outline, fixed at 46% starting utilization, is:
 | L-shaped core, 10 um inside the die | 6.24 mm2 (6,237,532 um2) |
 
 Table 1 gives the targets against the measured results of the release 1.3
-build, run `deciding_19` (see `runs/runs.rst`); run `deciding_21` on the
-released commit rebuilt the same final database and gave the same sign-off
-and own-check figures, but for the RTL simulation's run time. Figures that
-rest on the typical-only SRAM views, power and IR drop among them, are
-estimates.
+build, run `deciding_19` (see `runs/runs.rst`), and of the head's layout,
+run `deciding_26` (flow of `b4e40ef`, sign-off on the same checkout). Run
+`deciding_21` on release 1.3's commit rebuilt the same final database as
+`deciding_19` and gave the same sign-off and own-check figures, but for the
+RTL simulation's run time. Figures that rest on the typical-only SRAM
+views, power and IR drop among them, are estimates.
 
-| target | limit | measured |
-|---|---|---|
-| section cycles (`bench_section_cycles`) | 1,018 or less | 985 |
-| setup, func, ss, extracted | 0 or better | +0.474 ns (+0.678 ns in shift) |
-| hold, func and shift, ff | 0 or better | +0.128 ns |
-| slew limit | none over | none (worst 0.7191 ns at ss) |
-| capacitance limits | none over | none |
-| clock-pin slew, tt | 150 ps or less | 129.1 ps |
-| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.373 / 1.897 / 1.248 ns |
-| skew within a scheduled group, ss | 0.6 ns or less | core 0.495 ns, SRAM 0.281 ns |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.953 / -0.522 / -0.346 ns |
-| hold buffers | under 8% of cell area | 1.2% |
-| SRAM paths at scaled views (estimate) | met | setup +2.504 ns into the macros at ss, hold +0.499 ns into them at ff |
-| power (estimate) | - | 103.0 mW |
-| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.74% VGND |
-| DRC (KLayout deck) | no marker | clean |
-| LVS (SRAMs as black boxes) | clean | clean |
-| equivalence with the synthesis (`equiv`) | proved | proved |
-| RTL against the final netlist (`rtl`) | no difference | none; 125 points rest on random cycles |
-| coverage, lines and branches | 90% or more | 98.8% and 98.6% |
-| mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 |
-| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed |
-| spare cells (`make spare-report`) | every input tied, no output loaded | 12 of 12 checks on every stage database |
-| scan flush, every chain | no bit lost | 6,900 bits on 8 chains |
-| four-state reset simulation | no control output unknown | none unknown |
-| hand-off views (`make views`) | every check, LEF as release 1.2's | 28 of 28, LEF equal |
+| target | limit | release 1.3 | head (`deciding_26`) |
+|---|---|---|---|
+| section cycles (`bench_section_cycles`) | 1,018 or less | 985 | 985 |
+| setup, func, ss, extracted | 0 or better | +0.474 ns (+0.678 ns in shift) | +0.429 ns (output setup +0.780 ns in shift) |
+| hold, func and shift, ff | 0 or better | +0.128 ns | +0.150 ns |
+| slew limit | none over | none (worst 0.7191 ns at ss) | none (worst 0.5501 ns at ss) |
+| capacitance limits | none over | none | none |
+| clock-pin slew, tt | 150 ps or less | 129.1 ps | 122.0 ps |
+| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.373 / 1.897 / 1.248 ns | 3.365 / 1.928 / 1.273 ns |
+| skew within a scheduled group, ss | 0.6 ns or less | core 0.495 ns, SRAM 0.281 ns | core 0.401 ns, SRAM 0.324 ns |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.953 / -0.522 / -0.346 ns | -0.916 / -0.514 / -0.344 ns |
+| hold buffers | under 8% of cell area | 1.2% | 1.0% |
+| SRAM paths at scaled views (estimate) | met | setup +2.504 ns into the macros at ss, hold +0.499 ns into them at ff | setup +3.061 ns into the macros at ss, hold +0.461 ns into them at ff |
+| power (estimate) | - | 103.0 mW | 103.3 mW |
+| static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.74% VGND | 0.79% VPWR, 0.74% VGND |
+| DRC (KLayout deck) | no marker | clean | clean |
+| LVS (SRAMs as black boxes) | clean | clean | clean |
+| equivalence with the synthesis (`equiv`) | proved | proved | proved |
+| RTL against the final netlist (`rtl`) | no difference | none; 125 points rest on random cycles | none; 7 points rest on random cycles |
+| coverage, lines and branches | 90% or more | 98.8% and 98.6% | 98.8% and 98.6% |
+| mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 | 29 of 30 and 17 of 20 |
+| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed | 47.97% routed |
+| spare cells (`make spare-report`) | every input tied, no output loaded | 12 of 12 checks on every stage database | 12 of 12 checks on the final database |
+| scan flush, every chain | no bit lost | 6,900 bits on 8 chains | 6,885 bits on 8 chains |
+| four-state reset simulation | no control output unknown | none unknown | none unknown |
+| hand-off views (`make views`) | every check, LEF as release 1.2's | 28 of 28, LEF equal | 28 of 28; LEF not compared with release 1.3's |
 
 ## Repairs after release 1.3
 
 The head repairs five faults of release 1.3's RTL. The repaired RTL needs
 a new layout from synthesis on, with the outline, pins, floorplan, spare
-groups, clock plan and constraints of release 1.3, and that layout is not
-yet signed off. `runs/rtl_repairs.rst` records the faults, the repairs,
+groups, clock plan and constraints of release 1.3. Run `deciding_26` built
+it and signed it off. `runs/rtl_repairs.rst` records the faults, the repairs,
 their bench tests and the layout runs.
 
 - The front end passes every beat to the parser at once. Only the prefix
@@ -149,11 +151,29 @@ passed 27 groups (`drc`, `lvs`, `gatesim`, `ir`, `clocks` and `mutants`
 among them) and failed `electrical` alone, on that pin, at 0.7541 ns at ss
 in both modes.
 
-So the repaired RTL has no signed-off layout yet, and `signoff run
---release` was not run on it. `runs/rtl_repairs.rst` gives the figures and
-a picture of the layout. The bench, coverage and mutation checks pass on
-the head's RTL (the CI rehearsal on `2a0d716`: coverage 98.8% of lines and
-98.6% of branches, mutants 29 of 30 and 17 of 20).
+Each eco round now puts a `buf_16` repeater half-way on each SRAM input net
+whose pin lies more than 400 um from its driver or above 0.6 ns at ss, and
+leaves a pin that such a repeater already drives (`b4e40ef`, `7045b34`).
+Run `deciding_26` ran `make gds` on `b4e40ef` in a fresh checkout with a
+copy of `deciding_25`'s build folder, so only the eco rounds, the finish
+stage and the GDS ran again (2 h 31 min). The first round placed 204
+repeaters, and its extraction had no slew or capacitance miss. Both rounds
+routed to no router violation and the second left no antenna violation.
+The flow's report on the final database gives setup +0.429 ns at ss, hold
++0.148 ns at ff and no slew or capacitance miss. Every own check passed,
+`make views` passed its 28 checks and `make test-views-check` found its 8
+planted faults. `signoff run --record -j 8` on the same checkout gave
+SIGNOFF PASS with 28 groups in 1 h 31 min (worst slew 0.5501 ns at ss), and
+its figures are committed in `runs/signoff.csv` (`13feac5`). Table 1 gives
+the figures. Commit `7045b34` changes only that step's test for an
+existing repeater and its comment; the pins that it selects are the same,
+and run `deciding_27`, `make eco` on `7045b34`, built a first-round
+database equal by MD5 to `deciding_26`'s. Its second round, from that
+database, built an `eco.odb` equal by MD5 to `deciding_26`'s as well.
+
+`signoff run --release` has not been run on the head, so the head is not a
+declared release. `runs/rtl_repairs.rst` gives the figures and a picture
+of the layout.
 
 ## Release 1.3
 
