@@ -541,7 +541,9 @@ the second round its pattern ``sram_repeater_eco_*`` also matched the first
 round's ``sram_repeater_eco_1_*``, so both versions select the same pins.
 Run ``deciding_27`` ran ``make eco`` on ``7045b34`` in a fresh checkout
 with a copy of ``deciding_25``'s build folder: its ``eco_1.odb`` is equal
-by MD5 to ``deciding_26``'s (``0aa37f5e``). Its second round, from that database, ended at 18:51 with an ``eco.odb`` equal by MD5 to ``deciding_26``'s (``822a0d84``).
+by MD5 to ``deciding_26``'s (``0aa37f5e``). Its second round, from that database, ended at 18:51 with an ``eco.odb`` equal by MD5 to ``deciding_26``'s (``822a0d84``), and ``make gds`` then gave
+a ``final.odb`` (``b20482e5``) and a ``final.gds`` (``93c9352f``) equal by
+MD5 to ``deciding_26``'s. So ``7045b34`` builds the signed-off layout.
 
 5. Not run
 ==========
@@ -550,9 +552,8 @@ by MD5 to ``deciding_26``'s (``0aa37f5e``). Its second round, from that database
 layout. It needs the figures of a ``--record`` run committed first (they
 are, in ``13feac5``), and then a run of its own as long as the sign-off
 run, 1 h 31 min here, which did not fit before this record was written. So
-no release after 1.3 is declared. The second eco round of ``deciding_27``
-is a check that ``7045b34`` rebuilds ``deciding_26``'s layout, not a
-sign-off of its own. The bench,
+no release after 1.3 is declared. Run ``deciding_27`` is a check that
+``7045b34`` rebuilds ``deciding_26``'s layout, not a sign-off of its own. The bench,
 coverage and mutation checks ran on the repaired RTL: in ``deciding_26``'s
 sign-off (coverage 98.8% of lines and 98.6% of branches, mutants 29 of 30
 and 17 of 20), on ``b960b21``

@@ -659,13 +659,13 @@ Table 1. Runs
      - 51,374 synthesized cells, 653,572 um2 of cells; 204 SRAM input repeaters in the first eco round; worst slew 0.5501 ns at ss; own checks and views passed; SIGNOFF PASS (28 groups), figures recorded in ``13feac5``
    * - ``deciding_27``
      - ``7045b34``, fresh checkout, build folder copied from ``deciding_25``
-     - second eco round (``make eco``)
+     - GDS (``make eco``, then ``make gds``)
      - -
      - -
      - -
      - -
      - 0 after the first eco round
-     - rebuild check: ``eco_1.odb`` equal by MD5 to ``deciding_26``'s; ``eco.odb`` equal by MD5 to ``deciding_26``'s as well
+     - rebuild check: ``eco_1.odb`` equal by MD5 to ``deciding_26``'s; ``eco.odb``, ``final.odb`` and ``final.gds`` equal by MD5 to ``deciding_26``'s as well
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,

@@ -169,7 +169,9 @@ the figures. Commit `7045b34` changes only that step's test for an
 existing repeater and its comment; the pins that it selects are the same,
 and run `deciding_27`, `make eco` on `7045b34`, built a first-round
 database equal by MD5 to `deciding_26`'s. Its second round, from that
-database, built an `eco.odb` equal by MD5 to `deciding_26`'s as well.
+database, built an `eco.odb` equal by MD5 to `deciding_26`'s as well, and
+`make gds` on it then gave a final database and a GDS equal by MD5 to
+`deciding_26`'s.
 
 `signoff run --release` has not been run on the head, so the head is not a
 declared release. `runs/rtl_repairs.rst` gives the figures and a picture
