@@ -209,16 +209,17 @@ own-checks: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.v
 	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v four-state || failed=1; \
 	$(MAKE) NETLIST=$(FLOW_BUILD)/final.v scan-flush || failed=1; \
 	$(MAKE) CHECK_DB=$(FLOW_BUILD)/final.odb spare-report || failed=1; \
+	$(MAKE) antenna-gds || failed=1; \
 	echo "own checks: $$( [ $$failed = 0 ] && echo passed || echo failed )"; \
 	exit $$failed
 
 # ==== Continuous integration ==================================================
 
-# The four steps share no files, so the sign-off checks of the bench run
+# The five steps share no files, so the sign-off checks of the bench run
 # beside the placement of the CI flow
 ci:
-	$(MAKE) -j 4 --output-sync=target model-test cases-check signoff-ci early
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=target model-test cases-check signoff-ci early test-antenna-gds
+	@echo "ci: 5 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)

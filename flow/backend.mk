@@ -6,7 +6,7 @@
 KLAYOUT      := klayout -zz
 CLOCK_DB     ?= $(FLOW_BUILD)/cts_repair.odb
 
-.PHONY: stitch cts cts_repair shift_repair groute droute eco_1 eco finish gds clock-targets test-clock-targets clock-sinks
+.PHONY: antenna-gds test-antenna-gds stitch cts cts_repair shift_repair groute droute eco_1 eco finish gds clock-targets test-clock-targets clock-sinks
 
 # ==== Stage keys ==============================================================
 
@@ -52,6 +52,26 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.key
 	$(call run_stage,gds,$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$(FLOW_BUILD)/final.def \
 	    -rd gds_file=$@)
+
+# ==== Antenna check of the GDS ================================================
+
+# The partial antenna rule on the GDS itself, with the metal, gates and
+# diffusion inside the cells and the SRAMs, which check_antennas does not
+# see. A GDS and DEF of another stage can be given instead of the final ones.
+TECH_LEF    := $(PDK_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ANTENNA_GDS ?= $(FLOW_BUILD)/final.gds
+ANTENNA_DEF ?= $(FLOW_BUILD)/final.def
+ANTENNA_REPORT ?= $(FLOW_BUILD)/reports/antenna_gds.txt
+
+antenna-gds: $(ANTENNA_GDS)
+	@mkdir -p $(dir $(ANTENNA_REPORT))
+	$(KLAYOUT) -r scripts/antenna_gds.py -rd gds_file=$(ANTENNA_GDS) -rd def_file=$(ANTENNA_DEF) \
+	    -rd tech_lef=$(TECH_LEF) -rd report_file=$(ANTENNA_REPORT) -rd threads=4
+
+# Small drawn cases, each with a known outcome, three of them failing
+test-antenna-gds:
+	$(KLAYOUT) -r tests/antenna_gds/antenna_gds_test.py -rd out_dir=build/antenna_gds_cases \
+	    -rd tech_lef=$(TECH_LEF)
 
 stitch:     $(FLOW_BUILD)/stitch.odb
 cts:        $(FLOW_BUILD)/cts.odb
