@@ -38,6 +38,34 @@ foreach corner {ss tt ff} {
     read_spef -corner $corner $build/${source_stage}_$corner.spef
 }
 
+# ==== Antenna model of the diode cell =========================================
+
+# The kit's LEF gives the DIODE pin of sky130_fd_sc_hd__diode_2 a gate area
+# equal to its diffusion area, 0.4347 um2, but the cell's layout has no gate:
+# no poly crosses its diffusion (scripts/antenna_gds.py and the layouts of
+# the kit's cells). check_antennas and repair_antennas add that area to the
+# gates of each net with diodes, so a diode lowers the ratio that they judge
+# as well as raising its limit. The round keeps each diode's diffusion area
+# and removes its gate area before it checks or repairs antennas, and the
+# database that it saves carries that model to the later stages.
+proc remove_diode_gate_areas {} {
+    set pins {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE_ANTENNACELL"} continue
+            foreach mterm [$master getMTerms] {
+                if {![$mterm hasDefaultAntennaModel]} continue
+                # A new default model replaces the old one empty; the
+                # diffusion area belongs to the pin and stays
+                $mterm createDefaultAntennaModel
+                lappend pins "[$master getName]/[$mterm getName]"
+            }
+        }
+    }
+    return $pins
+}
+puts "eco: gate area removed from the antenna model of [join [remove_diode_gate_areas] {, }]"
+
 # ==== Slew margin =============================================================
 
 # The margin of the settings is taken under the constraints' own limit
@@ -283,11 +311,12 @@ lassign [latest_core_pin] insertion latest_pin
 # A round whose extracted wires already meet every limit changes nothing and
 # keeps the routed database as it is
 set electrical_misses [regexp -all {VIOLATED} $electrical_log]
+set antenna_misses [check_antennas]
 set setup_worst [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold_worst  [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "eco: %d slew and capacitance misses, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, %d far SRAM inputs, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns, latest core flop %.3f ns" \
-          $electrical_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] [llength $far_inputs] $setup_worst $hold_worst $offset_error $insertion]
-if {$electrical_misses == 0 && $margin_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
+puts [format "eco: %d slew and capacitance misses, %d antenna violations, %d pins within the slew margin or over, %d slow clock leaves, %d long read-data nets, %d far SRAM inputs, setup %.3f ns, hold %.3f ns, SRAM offset error %.3f ns, latest core flop %.3f ns" \
+          $electrical_misses $antenna_misses $margin_misses [dict size $slow_leaves] [llength $read_nets] [llength $far_inputs] $setup_worst $hold_worst $offset_error $insertion]
+if {$electrical_misses == 0 && $antenna_misses == 0 && $margin_misses == 0 && [dict size $slow_leaves] == 0 && [llength $read_nets] == 0
     && [llength $far_inputs] == 0
     && $insertion <= $insertion_target
     && $setup_worst >= 0.0 && $hold_worst >= 0.0 && abs($offset_error) <= $offset_window} {
@@ -888,8 +917,10 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: route attempt $attempt stopped on [llength $boxes] pins, [clear_wires_over $block $boxes $bin] wires cleared"
 }
 
+# With the diode's gate area removed, a long net can need several repairs,
+# each of which adds jumpers and diodes, so up to five are made
 pad_npc_cells
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     if {[check_antennas] == 0} break
     repair_antennas_spared sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     lift_clock_guides
