@@ -550,8 +550,39 @@ proc outside_macros {block x y} {
     }
     list $x $y
 }
+# A half-way point inside the pin's own macro or its halo means that the
+# route runs round the macro to the pin, as from the channel north of the
+# lower row to the data pins on its south edge. The nearest edge of the
+# macro would then put the repeater beside its driver, with the whole route
+# round the macro on the pin's side of it, and the antenna repair judges that
+# route against the 0.06 um2 gate of the SRAM pin. Such a repeater stands
+# outside the edge that holds the pin, facing the pin, and the round's design
+# repair and upsizing judge the longer net from the driver to it.
+proc facing_pin {block macro pin_x pin_y} {
+    global macro_halo
+    set offset [expr {int(($macro_halo + 2.0) * 1000)}]
+    set box [$macro getBBox]
+    set choices [list \
+        [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $offset}] $pin_y] \
+        [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $offset}] $pin_y] \
+        [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $offset}]] \
+        [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $offset}]]]
+    set best 1e12
+    foreach {distance point} $choices {
+        if {$distance < $best} { set best $distance; lassign $point x y }
+    }
+    outside_macros $block $x $y
+}
+proc inside_halo {macro x y} {
+    global macro_halo
+    set offset [expr {int(($macro_halo + 2.0) * 1000)}]
+    set box [$macro getBBox]
+    expr {$x >= [$box xMin] - $offset && $x <= [$box xMax] + $offset
+          && $y >= [$box yMin] - $offset && $y <= [$box yMax] + $offset}
+}
 set repeater_master [[ord::get_db] findMaster $repeater_cell]
 set repeaters 0
+set facing 0
 foreach entry $far_inputs {
     lassign $entry inst iterm reach slew
     set net [$iterm getNet]
@@ -560,7 +591,14 @@ foreach entry $far_inputs {
     if {[string match sram_repeater_* [[$driver getInst] getName]]} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
     lassign [$driver getAvgXY] found driver_x driver_y
-    lassign [outside_macros $block [expr {($pin_x + $driver_x) / 2}] [expr {($pin_y + $driver_y) / 2}]] x y
+    set half_x [expr {($pin_x + $driver_x) / 2}]
+    set half_y [expr {($pin_y + $driver_y) / 2}]
+    if {[inside_halo $inst $half_x $half_y]} {
+        lassign [facing_pin $block $inst $pin_x $pin_y] x y
+        incr facing
+    } else {
+        lassign [outside_macros $block $half_x $half_y] x y
+    }
     set name sram_repeater_${target_stage}_[incr repeaters]
     set repeater [odb::dbInst_create $block $repeater_master $name]
     [$repeater findITerm A] connect $net
@@ -582,7 +620,7 @@ foreach entry $far_inputs {
               [$inst getName] [[$iterm getMTerm] getName] $reach [[$driver getInst] getName] $slew $moved \
               [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-puts "eco: $repeaters repeaters put half-way on SRAM input nets"
+puts "eco: $repeaters repeaters put on SRAM input nets, $facing of them facing the pin across its macro"
 
 # ==== Repair ==================================================================
 
