@@ -495,14 +495,20 @@ Repairs after release 1.3
 
 The RTL after release 1.3 repairs five of its faults and needs a new layout
 from synthesis on, with the outline, pins, floorplan, spare groups, clock
-plan and port budgets of release 1.3. Run ``deciding_26`` built that layout
-and signed it off (SIGNOFF PASS), but no release run has been made on it,
-so it is not a declared release, and the views of release 1.3 do not have
-the repairs. Table 14 gives the port timing of the views that ``make
-views`` built from ``deciding_26``, against release 1.3 in parentheses;
-every group stays within its port budget. The eco rounds add 204 repeaters
-(``sram_repeater_eco_1_*``) on the SRAM input nets. For the chip, the
-functional changes are these:
+plan and port budgets of release 1.3. The head's layout is that of run
+``deciding_29``; no release run has been made on it, so it is not a
+declared release, and the views of release 1.3 do not have the repairs.
+The eco rounds add 204 repeaters (``sram_repeater_eco_1_*``) on the SRAM
+input nets, 141 of them outside the macro edge that holds their pin, and
+repair antennas with the diode cell's gate area removed from its model,
+since the kit's LEF gives that pin a gate that its layout does not have.
+The block's GDS is held to the antenna rule by the project's own check on
+the GDS (``make antenna-gds``), which ``deciding_29``'s GDS passes. The
+earlier layout of the repairs, run ``deciding_26``, was not checked on its
+GDS. Run ``deciding_29`` gave SIGNOFF PASS with 28 groups. Table 14 gives
+the port timing of the views that ``make views`` built from
+``deciding_29`` (28 of 28 checks passed), against release 1.3 in
+parentheses; every group stays within its port budget. For the chip, the functional changes are these:
 
 - A stream may close with the end code in any byte of its final beat and
   the rest of the beat sent with ``s_axis_tkeep`` low. The last section is
@@ -518,28 +524,28 @@ functional changes are these:
   ``rst_core_n``, so events that the core counted before a core reset still
   reach the counters.
 
-Table 14. Head's layout (run ``deciding_26``) against release 1.3
+Table 14. Head's layout (run ``deciding_29``) against release 1.3
 
 =======================  ======================================================
-view or figure           head, run ``deciding_26``
+view or figure           head, run ``deciding_29``
 =======================  ======================================================
-input setup at ss        ``apb_*`` 4.41 ns at most (4.23), ``s_axis_*``
-                         1.42 ns (1.70), ``m_axis_tready`` 2.08 ns (1.93)
+input setup at ss        ``apb_*`` 4.40 ns at most (4.23), ``s_axis_*``
+                         1.43 ns (1.70), ``m_axis_tready`` 2.08 ns (1.93)
 input setup at ff        ``apb_*`` 1.28 ns (1.31), ``s_axis_*`` 0.35 ns
-                         (0.47), ``m_axis_tready`` 0.49 ns (0.49)
-input hold               ``apb_*`` -0.08 ns at ss and 0.03 ns at ff (-0.11
-                         and 0.03), ``s_axis_*`` 0.61 and 0.33 ns (0.78 and
-                         0.38), ``m_axis_tready`` 0.25 and 0.18 ns (0.16
+                         (0.47), ``m_axis_tready`` 0.50 ns (0.49)
+input hold               ``apb_*`` -0.09 ns at ss and 0.03 ns at ff (-0.11
+                         and 0.03), ``s_axis_*`` 0.62 and 0.33 ns (0.78 and
+                         0.38), ``m_axis_tready`` 0.26 and 0.19 ns (0.16
                          and 0.14)
 clock to output at ss    ``apb_prdata`` 2.64 ns (3.82), ``m_axis_*`` 3.52 ns
                          (3.21), ``s_axis_tready`` 5.47 ns (5.67), ``irq``
                          1.90 ns (1.90)
-clock tree paths at ss   ``clk_core`` 2.92 ns (2.92), ``clk_mem`` 1.59 ns
-                         (1.62), ``pclk`` 0.79 ns (0.77)
-``clk_core`` schedule    insertion 3.365 / 1.928 / 1.273 ns at ss / tt / ff,
-                         SRAM offset -0.916 / -0.514 / -0.344 ns, core skew
-                         0.401 ns at ss
-power and IR drop        103.28 mW, 0.79% on VPWR and 0.74% on VGND
+clock tree paths at ss   ``clk_core`` 2.88 ns (2.92), ``clk_mem`` 1.58 ns
+                         (1.62), ``pclk`` 0.78 ns (0.77)
+``clk_core`` schedule    insertion 3.328 / 1.906 / 1.260 ns at ss / tt / ff,
+                         SRAM offset -0.896 / -0.503 / -0.339 ns, core skew
+                         0.398 ns at ss
+power and IR drop        103.25 mW, 0.79% on VPWR and 0.74% on VGND
                          (estimates)
 =======================  ======================================================
 

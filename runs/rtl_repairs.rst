@@ -563,3 +563,9 @@ case ``short_last_unit`` catches mutant 93 (29 of 30 and 17 of 20), and in
 the CI rehearsal on ``2a0d716`` with ``reset_next_pair`` (the same
 figures). The survivors left are mutants 3, 90,
 94 and 97, of the same kinds as those of release 1.3.
+
+The head's layout of the repaired RTL is now that of run ``deciding_29``,
+whose eco rounds repair antennas with the diode cell's gate area removed
+from its model and place the SRAM input repeaters that face their pin
+across its macro; ``antenna.rst`` records it. ``deciding_26``'s GDS was not
+held to the project's GDS antenna check.

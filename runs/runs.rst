@@ -666,10 +666,37 @@ Table 1. Runs
      - -
      - 0 after the first eco round
      - rebuild check: ``eco_1.odb`` equal by MD5 to ``deciding_26``'s; ``eco.odb``, ``final.odb`` and ``final.gds`` equal by MD5 to ``deciding_26``'s as well
+   * - ``antenna_probe``
+     - ``d99444e``, empty build folder: synthesis to ``shift_repair`` in the project's checkout, global and detailed routing in a clone
+     - detailed route
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - ``check_antennas``: no violation; GDS antenna check of ``droute.odb``: 11 groups over the rule (worst ``net24023``, 7,342 against 5,582 on met4); 46 nets over with the diode cell's gate area removed; stopped in the first eco round, whose script changed
+   * - ``deciding_28``
+     - ``dae7ab5``, fresh checkout, build folder copied from ``antenna_probe`` (synthesis to detailed route kept)
+     - GDS; sign-off stopped after 11 groups
+     - +0.424
+     - 0
+     - +0.148
+     - 0
+     - 0 after each eco round
+     - eco rounds with the diode's gate area removed: 2,665 diodes to 4,533, no antenna violation left, GDS antenna check passed; slew at ss over 0.75 ns on ``u_lb1.u_sram/din0[23]`` (0.97), ``[31]`` (0.90) and ``[21]`` (0.81), 66, 66 and 55 diodes; ``electrical`` failed, 10 groups passed before the stop
+   * - ``deciding_29``
+     - ``93b5a41``, fresh checkout, build folder copied from ``antenna_probe``
+     - sign-off ``--record``
+     - +0.424
+     - 0
+     - +0.150
+     - 0
+     - 0 after each eco round; sign-off drc clean
+     - 654,077 um2 of cells; 204 SRAM input repeaters, 141 facing their pin; 2,665 diodes to 3,492, no antenna violation left; GDS antenna check passed; worst slew 0.5868 ns at ss; own checks and views passed; SIGNOFF PASS (28 groups)
 
 Records: ``num_decoders.rst``, ``bench.rst``, ``mutants.rst``,
 ``placement.rst``, ``clock_tree.rst``, ``crossings.rst``, ``routed.rst``,
 ``rc_correlation.rst``, ``closure.rst``, ``views.rst``,
 ``release_1_1_endpoints.rst``, ``release_1_1_gds.rst``,
 ``error_clear.rst``, ``error_clear_crossing.rst``, ``spare_cells.rst``,
-``release_1_3.rst``, ``rtl_repairs.rst``.
+``release_1_3.rst``, ``rtl_repairs.rst``, ``antenna.rst``.

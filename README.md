@@ -27,11 +27,15 @@ the figures below, measured on `deciding_19`, are those of the release.
 `signoff run --release` on `041aa9f` with a copy of it (run `release_21`)
 gave SIGNOFF PASS with the release bars.
 `signoff/pending` is empty.
-The head holds RTL repairs of five faults of release 1.3. Their layout,
-run `deciding_26`, gave SIGNOFF PASS with 28 groups and passed every own
-check (see Repairs after release 1.3), but `signoff run --release` has not
-yet been run on it, so it is not a declared release. Release 1.3's commit
-`041aa9f` still builds release 1.3's layout.
+The head holds RTL repairs of five faults of release 1.3 and a repair of
+the antenna rule in the eco rounds. Its layout, run `deciding_29`, is
+described under Repairs after release 1.3 and Antennas on the GDS; `signoff
+run --release` has not been run on it, so it is not a declared release. The
+earlier layout of the repairs, run `deciding_26`, passed sign-off, but its
+GDS was not held to the antenna rule by the project's own check, and the
+same scripts left groups over that rule which `check_antennas` did not show
+(see Antennas on the GDS).
+Release 1.3's commit `041aa9f` still builds release 1.3's layout.
 Releases 1.0 (commit `bfda012`, run `deciding_6`), 1.1 (commit `5f08d84`,
 run `deciding_14`) and 1.2 (commit `b8d80f4`, run `deciding_17`) stay as
 they were declared, and each is built by `make signoff` on its own commit.
@@ -48,37 +52,38 @@ outline, fixed at 46% starting utilization, is:
 
 Table 1 gives the targets against the measured results of the release 1.3
 build, run `deciding_19` (see `runs/runs.rst`), and of the head's layout,
-run `deciding_26` (flow of `b4e40ef`, sign-off on the same checkout). Run
+run `deciding_29` (flow of `93b5a41`, sign-off on the same checkout). Run
 `deciding_21` on release 1.3's commit rebuilt the same final database as
 `deciding_19` and gave the same sign-off and own-check figures, but for the
 RTL simulation's run time. Figures that rest on the typical-only SRAM
 views, power and IR drop among them, are estimates.
 
-| target | limit | release 1.3 | head (`deciding_26`) |
+| target | limit | release 1.3 | head (`deciding_29`) |
 |---|---|---|---|
 | section cycles (`bench_section_cycles`) | 1,018 or less | 985 | 985 |
-| setup, func, ss, extracted | 0 or better | +0.474 ns (+0.678 ns in shift) | +0.429 ns (output setup +0.780 ns in shift) |
+| setup, func, ss, extracted | 0 or better | +0.474 ns (+0.678 ns in shift) | +0.424 ns (+0.779 ns in shift) |
 | hold, func and shift, ff | 0 or better | +0.128 ns | +0.150 ns |
-| slew limit | none over | none (worst 0.7191 ns at ss) | none (worst 0.5501 ns at ss) |
+| slew limit | none over | none (worst 0.7191 ns at ss) | none (worst 0.5868 ns at ss) |
 | capacitance limits | none over | none | none |
-| clock-pin slew, tt | 150 ps or less | 129.1 ps | 122.0 ps |
-| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.373 / 1.897 / 1.248 ns | 3.365 / 1.928 / 1.273 ns |
-| skew within a scheduled group, ss | 0.6 ns or less | core 0.495 ns, SRAM 0.281 ns | core 0.401 ns, SRAM 0.324 ns |
-| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.953 / -0.522 / -0.346 ns | -0.916 / -0.514 / -0.344 ns |
+| clock-pin slew, tt | 150 ps or less | 129.1 ps | 121.3 ps |
+| `clk_core` insertion delay, ss / tt / ff | 3.5 ns or less | 3.373 / 1.897 / 1.248 ns | 3.328 / 1.906 / 1.260 ns |
+| skew within a scheduled group, ss | 0.6 ns or less | core 0.495 ns, SRAM 0.281 ns | core 0.398 ns, SRAM 0.340 ns |
+| SRAM group offset, ss / tt / ff | plan +-0.15 ns (-1.00 / -0.57 / -0.39) | -0.953 / -0.522 / -0.346 ns | -0.896 / -0.503 / -0.339 ns |
 | hold buffers | under 8% of cell area | 1.2% | 1.0% |
-| SRAM paths at scaled views (estimate) | met | setup +2.504 ns into the macros at ss, hold +0.499 ns into them at ff | setup +3.061 ns into the macros at ss, hold +0.461 ns into them at ff |
+| SRAM paths at scaled views (estimate) | met | setup +2.504 ns into the macros at ss, hold +0.499 ns into them at ff | setup +2.998 ns into the macros at ss, hold +0.448 ns into them at ff |
 | power (estimate) | - | 103.0 mW | 103.3 mW |
 | static IR drop per rail (estimate) | 3% or less | 0.77% VPWR, 0.74% VGND | 0.79% VPWR, 0.74% VGND |
 | DRC (KLayout deck) | no marker | clean | clean |
 | LVS (SRAMs as black boxes) | clean | clean | clean |
 | equivalence with the synthesis (`equiv`) | proved | proved | proved |
-| RTL against the final netlist (`rtl`) | no difference | none; 125 points rest on random cycles | none; 7 points rest on random cycles |
+| RTL against the final netlist (`rtl`) | no difference | none; 125 points rest on random cycles | none; 123 points rest on random cycles |
 | coverage, lines and branches | 90% or more | 98.8% and 98.6% | 98.8% and 98.6% |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 17 of 20 | 29 of 30 and 17 of 20 |
-| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed | 47.97% routed |
+| utilization of the L-shaped core | 46% at the floorplan | 47.93% routed | 47.98% routed |
 | spare cells (`make spare-report`) | every input tied, no output loaded | 12 of 12 checks on every stage database | 12 of 12 checks on the final database |
 | scan flush, every chain | no bit lost | 6,900 bits on 8 chains | 6,885 bits on 8 chains |
 | four-state reset simulation | no control output unknown | none unknown | none unknown |
+| antenna rule on the GDS (`make antenna-gds`) | no group over | not run | no group over |
 | hand-off views (`make views`) | every check, LEF as release 1.2's | 28 of 28, LEF equal | 28 of 28; LEF not compared with release 1.3's |
 
 ## Repairs after release 1.3
@@ -176,6 +181,45 @@ database, built an `eco.odb` equal by MD5 to `deciding_26`'s as well, and
 `signoff run --release` has not been run on the head, so the head is not a
 declared release. `runs/rtl_repairs.rst` gives the figures and a picture
 of the layout.
+
+## Antennas on the GDS
+
+`check_antennas`, and with it `signoff`'s `antenna` group, judges the routed
+wires with each pin's antenna values from the LEF. The kit's LEF gives the
+diode cell's pin a gate area of 0.4347 um2, but the cell's layout has no
+gate, so each diode that the repair added also lowered the ratio that the
+check judged. The project's own check, `make antenna-gds`
+(`scripts/antenna_gds.py`), extracts the GDS once for each routing layer
+with the connections that exist when that layer is etched, through the
+cells and the SRAMs, and holds each group's side area over its gate area to
+the technology LEF's rule at the group's diffusion area. On the head's
+scripts before this repair (`d99444e`) it found 11 groups over the rule
+after detailed routing, up to 7,342 against 5,582 on met4, where
+`check_antennas` found none.
+
+The eco rounds now remove the diode's gate area from its model before they
+check or repair antennas, and make up to five repairs with jumpers and
+diodes. An SRAM input repeater whose half-way point falls inside the pin's
+own macro now stands outside the edge that holds the pin, so that the long
+route round the macro ends at the repeater's input and not at the SRAM pin.
+Run `deciding_29` built the head's layout so. `runs/antenna.rst` records
+the check, the cause, runs `deciding_28` and `deciding_29` and what is
+still open; the layouts of the releases were not checked on their GDS.
+
+Run `deciding_29` ran `make gds` on `93b5a41` in a fresh checkout with a
+copy of the build folder of run `antenna_probe` (synthesis to detailed
+route of `d99444e`'s scripts, which `93b5a41` leaves unchanged), so the eco
+rounds, the finish stage and the GDS ran (1 h 11 min). Both eco rounds
+ended with no router violation and no antenna violation, with 3,492 diodes
+in the final database, and the flow's report gives no slew or capacitance
+miss. On the same checkout every own check passed, the GDS antenna check
+among them (no group over the rule), `make views` passed its 28 checks,
+`make test-views-check` found its 8 planted faults, and `signoff run
+--record -j 8` gave SIGNOFF PASS with 28 groups in 42 min (worst slew
+0.5868 ns at ss); its figures are committed in `runs/signoff.csv`. Table 1
+gives the figures. Run `deciding_28`, the same without the facing
+repeaters, passed the GDS check but left three SRAM data pins of `u_lb1`
+at 0.81 to 0.97 ns at ss, whose nets the repair had given 55 to 66 diodes.
 
 ## Release 1.3
 
@@ -322,12 +366,14 @@ make ci
 `make ci` runs the model's self-tests, checks the committed test cases
 against a fresh regeneration, runs `signoff` on the lock, design, bench,
 coverage and mutation checks, and takes the flow through global placement
-with the floorplan check and `signoff --early` on the placed database. The
-four steps run side by side. CI also runs the eco rounds' connectivity
-check, the start-cell check of a gate-level change and the spare report on
-the placed database, each on a clean copy and on copies with planted
-faults, which it must find (`make test-connectivity`, `make
-test-eco-start-check`, `make test-spare-report`). A clean-clone rehearsal
+with the floorplan check and `signoff --early` on the placed database, and
+runs the GDS antenna check on four small drawn layouts, three of which must
+fail (`make test-antenna-gds`). The five steps run side by side. CI also
+runs the eco rounds' connectivity check, the start-cell check of a
+gate-level change and the spare report on the placed database, each on a
+clean copy and on copies with planted faults, which it must find (`make
+test-connectivity`, `make test-eco-start-check`, `make
+test-spare-report`). A clean-clone rehearsal
 of `.ci/run` with an empty HOME took 1,762 s on commit `2a0d716`, beside
 the eco rounds of a layout run, and 1,221 s on commit `44e1b8f`, beside
 a layout run, with the longer bench of the repairs; it took 441 s on commit
@@ -345,7 +391,11 @@ rules and the utilization of the L-shape (`scripts/check_floorplan.py`),
 the clock targets at ss, tt and ff (`scripts/clock_targets.tcl`), the SRAM
 paths with scaled views (`scripts/sram_timing.tcl`), a four-state reset
 simulation and a scan flush through every chain of the final netlist
-(Icarus), and the spare report (`scripts/spare_report.tcl`). Each stage
+(Icarus), the spare report (`scripts/spare_report.tcl`), and the antenna
+rule on the GDS with the cells' and SRAMs' own metal, gates and diffusion
+(`scripts/antenna_gds.py`, `make antenna-gds`), which `signoff`'s
+`antenna` group, a run of `check_antennas` on the routed wires, does not
+measure. Each stage
 saves its database in `build/flow` and reruns only when the content of its
 inputs changes.
 
@@ -372,10 +422,17 @@ hold, and judges the nets that it made on their global routes. It moves
 the guides of the nets of those slew pins and of long changed nets to met3
 and met4, one global-route cell at a time and only where those layers keep
 30% of their tracks free (`flow/guide_room.tcl`), then removes every wire
-and routes the whole block again from its guides. It saves its database
-only if the router leaves no violation and every signal input is driven by
-exactly one driver. A round with nothing to repair keeps the database as it
-is.
+and routes the whole block again from its guides. After that route it
+makes up to five antenna repairs, each with jumpers and diodes and a
+detailed route. Before it checks or repairs antennas, a round removes the
+gate area that the kit's LEF gives the diode cell's pin, whose layout has no
+gate, and keeps the pin's diffusion area, so that each diode raises the
+limit without lowering the judged ratio (`runs/antenna.rst`). The global
+and detailed route stages still repair with the kit's diode model. A round
+saves its database only if the router leaves no violation and every signal
+input is driven by exactly one driver, and it does not stop on an antenna
+violation that its repairs leave. A round with nothing to repair, antennas
+included, keeps the database as it is.
 
 `make views` writes the hand-off views to `build/flow/views` and checks them
 against the block's own timing: the GDS, an abstract LEF with the notch and
